@@ -85,7 +85,7 @@ SIGNOFF_OUT ?= build/signoff/nsss
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(NUM_THREADS) || status=1; \
-	$(MAKE) -k clock_report figures scan_sim xcheck || status=1; \
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k clock_report figures scan_sim xcheck || status=1; \
 	exit $$status
 
 # Model, tables and vectors. The tables and vectors are committed; these

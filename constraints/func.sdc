@@ -20,8 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-foreach {clock period} [list core_clk $core_period axi_clk $axi_period] {
-  set_clock_uncertainty -setup [period_share 0.03 $period] [get_clocks $clock]
+# Setup uncertainty is 3% of the period, and never less than at the
+# specification's 1105.92 MHz (27.2 ps and 54.3 ps), which sign-off also asks
+# of the faster clocks of the ECO
+foreach {clock period floor} [list core_clk $core_period 27.2 axi_clk $axi_period 54.3] {
+  set_clock_uncertainty -setup [expr {max([period_share 0.03 $period], $floor)}] [get_clocks $clock]
   set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 

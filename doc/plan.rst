@@ -304,7 +304,10 @@ Clocks and resets
 The two clocks come from the modem's divider with rising edges aligned, so
 every path between them is timed as a synchronous path, and the SDC creates
 both on their ports with a common origin. Their trees are balanced against
-each other. An event from ``core_clk`` to ``axi_clk`` is a level held until the
+each other, by delay buffers at the root of the earlier tree, to within 30 ps
+of mean arrival at the registers on the extracted layout. The placement
+estimate overstates the larger ``core_clk`` tree, so the balance allows for
+the difference measured on a routed run (``flow/cts.tcl``). An event from ``core_clk`` to ``axi_clk`` is a level held until the
 other side acknowledges it, because ``axi_clk`` sees only every second edge
 of ``core_clk``. The configuration registers are read by the core directly,
 and are not written while a run is busy.
@@ -453,6 +456,21 @@ location by our own script after global placement, since the flow's
 scan_replace fails on ASAP7. Clock gates are ICGx1 cells behind
 ``nsss_clock_gate``, with their test enable on ``scan_en``. A chain never ends
 on a synchronizer's first stage. ``scan_out`` is gated by ``scan_mode``.
+
+Closure of the first revision
+-----------------------------
+
+The flow repairs on estimated parasitics, and sign-off reads extracted ones,
+so a few hold and slew misses can first show on the routed layout. A closure
+stage (``make closure``, ``flow/eco.tcl`` with ``ECO_KIND=closure``) takes
+the routed database, extracts it as sign-off does (the platform's rules, with
+the cuts given the platform's resistance), and repairs slew and capacitance
+with a 10% margin and hold at both corners, at the first revision's period.
+It swaps SLVT cells on hold paths back to LVT first and buffers only where
+that falls short, legalizes only new and resized cells, and routes again
+only the nets whose pins changed. Fill and GDS follow from its database. It
+is part of the first revision, so it does not count against the ECO's
+allowance.
 
 ECO to 1152 MHz
 ---------------

@@ -128,13 +128,20 @@ proc root_net {clock} {
 
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_limit 8.0
+
+# The placement estimate overstates the long core_clk tree more than the
+# short axi_clk tree. In run r05 the trees balanced here to 0.2 ps, read
+# 1.8 ps apart after global route and 17.9 ps apart on sign-off's extraction
+# (means of the slow and fast corners), axi_clk late. The balance therefore
+# counts axi_clk 16 ps later than estimated.
+set axi_estimate_bias 16.0
 set buffer_delay 0.0
 set inserted 0
 set early ""
 for {set step 1} {$step <= 8} {incr step} {
   set core_latency [register_latency core_clk]
-  set axi_latency [register_latency axi_clk]
-  puts [format "balance %d: core_clk %.1f ps, axi_clk %.1f ps, %d buffers" \
+  set axi_latency [expr {[register_latency axi_clk] + $axi_estimate_bias}]
+  puts [format "balance %d: core_clk %.1f ps, axi_clk %.1f ps with the bias, %d buffers" \
     $step $core_latency $axi_latency $inserted]
   if {$early eq ""} {
     set early [expr {$core_latency > $axi_latency ? "axi_clk" : "core_clk"}]

@@ -1,4 +1,9 @@
 # Timing ECO round on a routed database
+#
+# Two kinds of round share this script. A closure round (ECO_KIND=closure)
+# mends the last hold and slew misses of revision 1 on its routed database,
+# at revision 1's period, before fill. A timing round (the default) lifts
+# revision 1's final layout to the ECO period under the ECO's rules.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -11,6 +16,15 @@ set eco_step round
 if {[info exists ::env(ECO_STEP)]} {
   set eco_step $::env(ECO_STEP)
 }
+set eco_kind timing
+if {[info exists ::env(ECO_KIND)]} {
+  set eco_kind $::env(ECO_KIND)
+}
+if {$eco_kind ni {timing closure}} {
+  error "ECO_KIND is $eco_kind, not timing or closure"
+}
+# Prefix of the round's reports and record
+set tag [expr {$eco_kind eq "closure" ? "closure" : "eco$round"}]
 set_thread_count $::env(NUM_THREADS)
 
 set ::clock_tree_built 1
@@ -144,7 +158,7 @@ if {$eco_step eq "extract"} {
     }
   }
   if {[llength $spef_files] != 2} {
-    set spef $build_dir/eco${round}_input.spef
+    set spef $build_dir/${tag}_input.spef
     run_extraction $::env(ECO_INPUT) $spef
     set spef_files [list $spef $spef]
   }
@@ -160,12 +174,8 @@ read_flow_sdc $sdc $eco_period
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
-# Setup uncertainty
-# Sign-off holds the SDC to revision 1's setup uncertainty (27.2 ps on
-# core_clk, 54.3 ps on axi_clk), more than 3% of the new periods, so the
-# round repairs against those figures.
-set_clock_uncertainty -setup 27.2 [get_clocks core_clk]
-set_clock_uncertainty -setup 54.3 [get_clocks axi_clk]
+# The SDC keeps revision 1's setup uncertainty (27.2 ps on core_clk, 54.3 ps
+# on axi_clk) at the ECO period, where 3% would be less
 
 if {$eco_step eq "extract"} {
   set lines [report_round "Timing of [file tail $::env(ECO_INPUT)]"]
@@ -194,7 +204,8 @@ set slvt_before [slvt_count]
 # rounds, against revision 1's standard cells as round 1 recorded them.
 set standard_cells [dict size $before]
 set earlier {}
-for {set previous 1} {$previous < $round} {incr previous} {
+set first_round [expr {$eco_kind eq "closure" ? 1 : $round}]
+for {set previous 1} {$previous < $first_round} {incr previous} {
   set file $build_dir/eco${previous}_changes.txt
   if {![file exists $file]} {
     error "round $round needs the record of round $previous, $file"
@@ -210,29 +221,42 @@ for {set previous 1} {$previous < $round} {incr previous} {
   close $handle
 }
 set allowed [expr {int(floor(0.04 * $standard_cells))}]
-puts "Standard cells of revision 1: $standard_cells, ECO allowance $allowed, used [dict size $earlier]"
+if {$eco_kind eq "timing"} {
+  puts "Standard cells of revision 1: $standard_cells, ECO allowance $allowed, used [dict size $earlier]"
+}
 
 remove_fillers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# Setup repair
+# Slew and capacitance (closure)
+# The margin keeps the repaired pins clear of the limit on sign-off's own
+# extraction, which the new wires will change a little.
+if {$eco_kind eq "closure"} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+
+# Setup repair (timing round)
 # Vt swaps go first, since a swap needs no new wire, and the other moves only
 # where swaps fall short. Buffer removal, cloning and pin swaps are barred by
-# the ECO's rules.
-repair_timing -setup \
-  -sequence vt_swap \
-  -setup_margin 0 \
-  -skip_buffer_removal \
-  -skip_pin_swap \
-  -skip_gate_cloning \
-  -verbose
-
+# the ECO's rules. A closure round keeps setup as revision 1 has it: the hold
+# repair below does not trade setup away.
 set setup_moves vt_swap,sizeup
 if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
   set setup_moves $::env(ECO_SETUP_MOVES)
 }
-if {[sta::worst_slack -max] < 0} {
+if {$eco_kind eq "closure"} {
+  set setup_moves none
+} else {
+  repair_timing -setup \
+    -sequence vt_swap \
+    -setup_margin 0 \
+    -skip_buffer_removal \
+    -skip_pin_swap \
+    -skip_gate_cloning \
+    -verbose
+}
+if {$eco_kind eq "timing" && [sta::worst_slack -max] < 0} {
   repair_timing -setup \
     -sequence $setup_moves \
     -setup_margin 0 \
@@ -331,7 +355,7 @@ set slvt_share [expr {100.0 * $slvt_after / $cells_now}]
 puts [format "ECO round %s: %d instances changed (%s), %d since revision 1 (%.2f%% of %d)" \
   $round $count [join [lmap {kind number} $kinds {list $kind $number}] {, }] $total_count $share $standard_cells]
 puts [format "SLVT: %d of %d standard cells (%.2f%%), %d before the round" $slvt_after $cells_now $slvt_share $slvt_before]
-if {$total_count > $allowed} {
+if {$eco_kind eq "timing" && $total_count > $allowed} {
   error "the ECO has touched $total_count instances since revision 1, more than 4% ($allowed)"
 }
 if {$slvt_share > 25.0} {
@@ -361,11 +385,49 @@ if {$rewired} {
   }
   puts "Nets rerouted: [dict size $touched]"
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/eco${round}_congestion.rpt
+    -congestion_report_file $build_dir/${tag}_congestion.rpt
 
-  detailed_route \
-    -output_drc $build_dir/eco${round}_route_drc.rpt \
-    -verbose 1
+  # The router can stop at once with DRT-1231 on a pin that lost its access
+  # point beside a new cell, on a net that was not touched. That net's wires
+  # are destroyed as well and the route runs again, at most five times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {
+      detailed_route \
+        -output_drc $build_dir/${tag}_route_drc.rpt \
+        -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$status} break
+    if {$attempt >= 5 || ![regexp {DRT-1231} $message]} {
+      error "detailed route stopped: $message"
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    global_route -start_incremental
+    set destroyed 0
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        regsub -all {\\} $inst_name {} inst_name
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "Detailed route stopped on DRT-1231 (attempt $attempt): wires of $destroyed nets destroyed"
+    if {!$destroyed} {
+      error "detailed route stopped with DRT-1231 on no net that can be freed: $message"
+    }
+    global_route -end_incremental -allow_congestion
+  }
   set violations [detailed_route_num_drvs]
   puts "Detailed route: $violations violations"
   check_antennas
@@ -377,7 +439,7 @@ if {$rewired} {
 }
 
 # Record
-set record_file $build_dir/eco${round}_changes.txt
+set record_file $build_dir/${tag}_changes.txt
 set record [open $record_file w]
 puts $record "round $round"
 puts $record "input $::env(ECO_INPUT)"
@@ -403,5 +465,5 @@ write_db $::env(ECO_OUTPUT)
 
 # The database is kept for a look, but the round stops short of finish
 if {$violations > 0} {
-  error "detailed route left $violations violations, see $build_dir/eco${round}_route_drc.rpt"
+  error "detailed route left $violations violations, see $build_dir/${tag}_route_drc.rpt"
 }

@@ -46,8 +46,11 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_design $build_dir/3_1_gplace.odb constraints/func.sdc
 
 # Repair against the flow period
+# Slew and capacitance get a margin: in run r05 one buffer with 81 loads in
+# lane 1 met the Liberty limit of 320 ps on the flow's parasitics and reached
+# 340 ps on sign-off's extraction.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 
 # Repair buffers and tie cells join no group. Those the placer put inside a

@@ -46,7 +46,7 @@ if {$routed != 0} {
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 global_route -start_incremental
 join_lane_regions

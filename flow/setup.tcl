@@ -135,3 +135,29 @@ set m7_strap_pitch 20.48
 set m7_strap_width 0.544
 set m7_strap_offset 5.12
 set top_m8_offset 5.12
+
+# Parasitics of a routed database, as sign-off has them
+# Sign-off extracts with the platform's rules after giving the cuts the
+# platform's resistances, which the rules leave out; its SPEF is read where
+# SIGNOFF_SPEF_DIR holds one for the corner that is newer than the database.
+# Otherwise the database is extracted the same way here.
+proc read_signoff_parasitics {odb corner} {
+  global platform_dir
+  if {[info exists ::env(SIGNOFF_SPEF_DIR)]} {
+    set spef $::env(SIGNOFF_SPEF_DIR)/$corner.spef
+    if {[file exists $spef] && [file mtime $spef] > [file mtime $odb]} {
+      sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+      read_spef $spef
+      sta::set_path_divider /
+      puts "Parasitics: sign-off's $spef"
+      return
+    }
+  }
+  set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  dict for {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "Parasitics: extracted from $odb"
+}

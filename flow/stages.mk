@@ -3,7 +3,7 @@
 
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: eco1 eco2 eco3 eco-signoff clock_report figures scan_sim
+.PHONY: closure eco1 eco2 eco3 eco-signoff clock_report figures scan_sim
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/setup.tcl constraints/func.sdc
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/cts.tcl,4_cts)
@@ -11,12 +11,28 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/setup.tcl con
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl constraints/func.sdc
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,5_route)
 
+# Closure ECO of revision 1 on the routed database: the last hold and slew
+# misses on extracted parasitics, at revision 1's period. Its second session
+# extracts the result and records its timing.
+REVISION_PERIOD ?= 904.22
+$(BUILD_DIR)/5_2_closure.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc
+	rm -f $(BUILD_DIR)/closure_changes.txt $(BUILD_DIR)/closure_input.spef
+	$(call run_stage,env ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) \
+	  ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_OUTPUT=$(BUILD_DIR)/5_2_closure.odb \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,5_2_closure)
+	$(call run_stage,env ECO_STEP=extract ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) \
+	  ECO_INPUT=$(BUILD_DIR)/5_2_closure.odb ECO_SPEF=$(BUILD_DIR)/closure.spef \
+	  ECO_RECORD=$(BUILD_DIR)/closure_changes.txt \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,5_2_closure_timing)
+
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds &: \
-    $(BUILD_DIR)/5_route.odb flow/finish.tcl flow/setup.tcl
-	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/finish.tcl,6_finish)
+    $(BUILD_DIR)/5_2_closure.odb flow/finish.tcl flow/setup.tcl
+	$(call run_stage,env ROUTED_ODB=$(BUILD_DIR)/5_2_closure.odb \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/finish.tcl,6_finish)
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+closure: $(BUILD_DIR)/5_2_closure.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # ECO to 1152 MHz

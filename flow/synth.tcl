@@ -43,6 +43,17 @@ foreach lib $sram_libs {
 read_slang --top $top -D SYNTHESIS --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays become registers and case tables become logic at once, so that each
+# flip-flop carries its RTL register's name and stays where the RTL has it.
+# Left to synth's memory passes, small arrays came out as one wide register
+# (u_fft.pipe_row_b[0][28] for pipe_row_b[4][4]) and the lanes' oscillator
+# index was moved behind its quarter-wave table; sign-off's rtl check then
+# found 1,240 RTL registers without a partner (run r05).
+yosys proc -norom
+memory_collect
+memory_map
+opt_clean
+
 # Lanes stay separate modules until mapping is done. Flattened early, the
 # equal registers of different lanes would be merged into one.
 foreach module [split [string trim [tee -q -s result.string select -list-mod A:top %n nsss_lane*]] "\n"] {

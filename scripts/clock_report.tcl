@@ -50,9 +50,10 @@ read_db $odb
 set block [ord::get_db_block]
 
 # Parasitics
-# Sign-off's own extraction is read where it is given. Else a routed database
-# is extracted with the platform's rules (ASAP7 has one set for every corner),
-# and an earlier one is estimated from placement.
+# A routed database gets sign-off's parasitics (ASAP7 has one set of rules
+# for every corner), and an earlier one is estimated from placement. Extracted
+# without the cuts' resistance, run r05's layout read core_clk 95 ps early at
+# SS against sign-off's own arrival figures.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -60,12 +61,8 @@ foreach net [$block getNets] {
     break
   }
 }
-if {[info exists ::env(SPEF_FILE)]} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF_FILE)] 1]
-  read_spef $::env(SPEF_FILE)
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$routed} {
+  read_signoff_parasitics $odb $corner
 } else {
   puts "note: $odb is not routed, parasitics are estimated from placement"
   set_parasitics_model

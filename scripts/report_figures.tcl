@@ -48,7 +48,9 @@ set slvt_pct [expr {100.0 * $slvt / max($standard, 1)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # Parasitics
-# A routed database is extracted, anything earlier is estimated from placement.
+# A routed database gets sign-off's parasitics, anything earlier is estimated
+# from placement. Extracted without the cuts' resistance, run r05's layout
+# read 51 ps better than sign-off.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -57,8 +59,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_signoff_parasitics $odb SS
 } else {
   set_parasitics_model
 }
@@ -73,7 +74,11 @@ if {!$routed} {
 set flow_wns [sta::worst_slack_cmd max]
 set failing [sta::endpoint_violation_count max]
 
+# FIGURES_PERIOD replaces the sign-off period, to see the script fail
 unset ::core_clk_period
+if {[info exists ::env(FIGURES_PERIOD)]} {
+  set ::core_clk_period $::env(FIGURES_PERIOD)
+}
 read_sdc $sdc
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -93,7 +98,23 @@ if {$slvt_pct > 25.0} {
   puts "SLVT share over 25%"
   set failed 1
 }
+if {$utilization > 100.0 * $placed_utilization_max} {
+  puts [format "utilization over %.0f%%" [expr {100.0 * $placed_utilization_max}]]
+  set failed 1
+}
+if {$wns < 0} {
+  puts "setup missed at [format %.2f $period] ps"
+  set failed 1
+}
+# The ECO to 868.06 ps may touch 4% of the standard cells: more failing
+# endpoints than that cannot be closed by it
+if {$failing > 0.04 * $standard} {
+  puts "more endpoints fail at $flow_period ps than the ECO may touch"
+  set failed 1
+}
 if {$failed} {
+  puts "FIGURES FAIL"
   exit 1
 }
+puts "FIGURES PASS"
 exit 0
