@@ -40,3 +40,25 @@ The five survivors, and why no test at the ports sees them:
 
 The item stays in ``signoff/pending``. A different draw was not tried, since
 a draw is not chosen to pass.
+
+Later, the bench got a twelfth run, ``restart``: one-cycle core reset pulses
+at the end of the last drain of a one-occurrence run, with START already
+waiting, so that the next run starts while the cut drain's last energies
+are still in the energy unit. The next run must end with PROGRESS 1, no
+interval and the case's candidates. Under the first survivor, stage 7 of the
+energy unit's valid keeps running through the pulse, its end-of-occurrence
+signal counts for the new run, and PROGRESS reads 2. The same command then
+read as below, and failed only on the pending row for mutants, which was
+then removed::
+
+   PASS  bench        16 of 16 items passed, 81 s
+         all      pass  86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+         control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The other four survivors stay as reasoned above. For the rotation
+pipeline's valids, pulses from 2 cycles before to 8 cycles after a symbol's
+last sample left the input buffer, on a copy of the RTL with the mutant,
+left every output port equal to the unmutated RTL over 547,284 cycles in
+11 runs: the earliest new start clears the FFT and the RE buffer before any
+new sample arrives.
+
