@@ -174,6 +174,12 @@ read_flow_sdc $sdc $eco_period
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
+# The functional SDC takes scan_in out of hold, since it is static there.
+# In shift it is not, and the flow left two paths to a chain's first SI
+# 12 to 15 ps short in run r07, so the round times them from an input delay
+# of 0 at the mean arrival, as the shift SDC does.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+
 # The SDC keeps revision 1's setup uncertainty (27.2 ps on core_clk, 54.3 ps
 # on axi_clk) at the ECO period, where 3% would be less
 
@@ -268,11 +274,11 @@ if {$eco_kind eq "timing" && [sta::worst_slack -max] < 0} {
 
 # Hold repair
 # Swaps keep every wire, and so sign-off's parasitics, so they aim at 1 ps.
-# Buffers get new wires, so they go only where swaps fall short, with 2 ps.
+# Buffers get new wires, so they go only where swaps fall short, with 5 ps.
 slow_hold_paths 1
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold \
-    -hold_margin 2 \
+    -hold_margin 5 \
     -skip_buffer_removal \
     -skip_pin_swap \
     -skip_gate_cloning \
