@@ -44,10 +44,11 @@ doubles it for ``axi_clk``, which gives 1,736.12 ps, and
 ``designs/nsss_eco.json`` states that figure so that sign-off's target
 check holds.
 
-The locked limits still ask for revision 1's setup uncertainty, while the
-SDC gives 3% of the period (26.1 ps on ``core_clk`` at 868.06 ps). Each
-round therefore repairs against 27.2 and 54.3 ps. The SDC has to reach the
-same figures before sign-off's ``sdc`` check can pass.
+The locked limits ask for revision 1's setup uncertainty at any period, and
+3% of 868.06 ps would be only 26.1 ps. ``constraints/func.sdc`` therefore
+takes 3% of the period but never less than 27.2 ps on ``core_clk`` and
+54.3 ps on ``axi_clk``, and the flow and every round repair against those
+figures.
 
 Rules
 -----
@@ -92,9 +93,14 @@ In ``flow/eco.tcl`` a round:
    short,
 #. repairs hold by swapping SLVT cells on short paths back to LVT where
    setup allows, and inserts hold buffers only where that falls short,
+#. (closure rounds of revision 1 only) repairs slew and capacitance first,
+   with a 10% margin, and skips the setup repair and the 4% count,
 #. fails if the running count passes 4% or SLVT passes 25%,
 #. if any cell was resized or added, legalizes those cells with every other
-   cell locked, destroys the wires of their nets and routes them again, and
+   cell locked, destroys the wires of their nets and routes them again; when
+   the router stops with DRT-1231 on a pin without an access point, the
+   wires of that pin's net are destroyed too and the router runs again, up
+   to five times, and
 #. writes ``ecoN.odb`` and ``ecoN_changes.txt``.
 
 A Vt swap keeps the cell's footprint and pins in ASAP7, so a round of swaps

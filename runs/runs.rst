@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the committed sources, at 8 threads.
+Each row is one run of the flow on the committed sources, at 8 threads
+unless its record says otherwise.
 Timing is at SS with OCV and uncertainty; "868" columns use the ECO's
 period of 868.06 ps, the others sign-off's 904.22 ps. Figures before the
 clock tree use ideal clocks, so they are estimates.
@@ -72,3 +73,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); drc passes
      - 12,574 um2 cells, 57% utilization
+   * - r07 (RTL names, closure stage)
+     - c432ffa (flow), 58199e6 (RTL)
+     - GDS, whole sign-off (OPEN, goal only)
+     - +19.7 / 0 (extracted, sign-off)
+     - +4.8 at FF, both modes
+     - -16.5, 10 (extracted)
+     - 0
+     - 0 (router); drc passes
+     - 12,796 um2 cells, 57.6% utilization

@@ -1,5 +1,5 @@
 # Layout picture of a DEF or GDS, as a small PNG. Run with
-#   klayout -zz -r scripts/layout_picture.py -rd input=FILE -rd output=PNG [-rd size=800]
+#   klayout -zz -r scripts/layout_picture.py -rd input=FILE -rd output=PNG [-rd size=800] [-rd layers=N,N]
 # A DEF is read with the kit's LEFs, so cells show as their abstracts.
 import glob
 import os
@@ -21,6 +21,13 @@ if input.endswith(".def"):
 view = pya.LayoutView()
 view.load_layout(input, options, True)
 view.max_hier()
+
+# Only the GDS layers named in layers=N,N,... are shown, when it is given
+shown = globals().get("layers", "")
+if shown:
+    numbers = {int(number) for number in shown.split(",")}
+    for layer in view.each_layer():
+        layer.visible = layer.source_layer in numbers
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -69,17 +69,16 @@ modes = ["func"]
 stages = 2
 reason = "asynchronous pin, synchronized in u_axi_reset"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data is used only in shift mode; with scan_en at 0 it reaches no register's D"
+# The AXI4-Lite responses are OKAY (0) or SLVERR (2), so bit 0 never changes
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the interface uses OKAY and SLVERR only, whose bit 0 is 0"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift every flip-flop takes SI, so the resets reach no register"
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "only whole 32-bit words are decoded, so the byte offset is ignored, as the interface states"
 
 # Feed points where the top's M8 straps cross the block's M7 straps of the
 # same net, as for revision 1, since the grid is frozen.

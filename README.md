@@ -10,34 +10,39 @@ on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
 about 87,000 cells and 12 SRAMs, with `core_clk` at 1105.92 MHz and
 `axi_clk` at half of it.
 
-![placed layout](runs/layout_placed.png)
+![routed layout, M3 to M7](runs/layout_routed.png)
 
-The design is **not signed off**. The 1105.92 MHz revision has been taken
-from RTL to GDS with the committed flow (run r05, commit 0829227), and the
-whole sign-off run passed 23 checks and failed 3 (listed below). The ECO to
-1152 MHz has not produced a database yet.
+Revision 1, at 1105.92 MHz, is laid out from RTL to GDS with the committed
+flow and passes every sign-off check but one (run r07, flow of commit
+c432ffa, RTL of 58199e6). The one open item is the locked throughput goal,
+which is the four-lane budget while the design has three lanes (see below),
+so the design is **not signed off**. Revision 2, the ECO to 1152 MHz, has a
+first round on that layout (16 Vt swaps) and its own sign-off run
+(`eco/README.rst`).
 
 ## Targets and results
 
-Figures are from run r05 (commit 0829227) unless the table says otherwise.
-Every figure that touches an SRAM rests on its typical-only view, so it is
-an estimate.
+Figures are from run r07 (`runs/r07_closure_signoff.rst`) and its whole
+sign-off run (`runs/signoff.csv`) unless the table says otherwise. Every
+figure that touches an SRAM rests on its typical-only view, so it is an
+estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` setup at SS, OCV, extracted | 904.22 ps | +24.5 ps | `signoff` slack |
-| hold at SS and FF | no violation | -2.2 ps at FF, 5 endpoints | `signoff` slack (open) |
-| setup at the ECO period | 868.06 ps | -11.7 ps (TNS -12.3 ps) on the routed layout, before ECO round 1 | `eco/README.rst` |
-| slew, capacitance, fanout | Liberty's limits | 48 pins at up to 340 ps against 320 ps | `signoff` electrical (open) |
+| `core_clk` setup at SS, OCV, extracted | 904.22 ps | +19.7 ps | `signoff` slack |
+| hold at SS, TT and FF, both modes | no violation | +4.8 ps worst (FF); shift mode +4.8 ps | `signoff` slack |
+| setup at the ECO period | 868.06 ps | -16.5 ps, 10 endpoints, on revision 1; ECO_FIGURE | `make figures`, `eco/README.rst` |
+| slew, capacitance | Liberty's limits | no pin over | `signoff` electrical |
 | throughput per occurrence | ceil(504 / lanes) x 140 = 23,520 at 3 lanes | 22,923 cycles | bench `workload` |
-| size | about 50,000 cells, estimate until trial synthesis | 86,886 cells at 3 lanes | r01, r04 |
-| outline | 3:2 at 54% | 225.29 x 150.39 um core, 57% routed | r04, r05 |
-| SLVT share | at most 25% | 14.7% (13,817 cells) | `make figures` |
+| size | about 50,000 cells, estimate until trial synthesis | 87,140 cells at 3 lanes | `signoff` size |
+| outline | 3:2 at 54% | 225.13 x 150.12 um core, 57.6% routed | `make figures` |
+| SLVT share | at most 25% | 14.6% (13,966 cells) | `make figures` |
 | static IR drop | under 3% per rail | passes | `signoff` ir |
-| port-register skew | 30 ps (5% of the period) | 22.5 ps worst | `scripts/clock_report.tcl` |
-| skew between the clocks | 30 ps (the project's own limit) | 73.2 ps at SS | `scripts/clock_report.tcl` (open) |
+| port-register skew | 5% of the period | 19.8 ps worst at SS (limit 45.2 ps) | `signoff` clocks, `scripts/clock_report.tcl` |
+| skew between the clocks | 30 ps (the project's own limit) | 1.8 ps at SS, 1.7 ps at FF | `scripts/clock_report.tcl` |
+| clock slew | 60 ps at TT | 42.6 ps at register clock pins; 66.6 ps at one tree buffer input | `signoff` clocks; `scripts/clock_report.tcl` (open) |
 | DRC, LVS | no error beyond a stock block's | both pass | `signoff` drc, lvs |
-| power on the workload | | 111.96 mW | `signoff` power |
+| power on the workload | | 112.39 mW | `signoff` power |
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -45,26 +50,24 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review record (`doc/design_review.rst`), the bit-exact model and vectors,
-the RTL of every unit at full size, the self-checking testbench (eleven
-runs, all passing on RTL and on both netlists), the constraints of both
-modes, and the flow from RTL to GDS. Equivalence, LVS, DRC, routing, the
-power grid and IR drop, gate-level simulation and coverage pass at sign-off.
+the RTL of every unit at full size, the self-checking testbench (twelve
+runs, all passing on the RTL and on both netlists), the constraints of both
+modes, and the flow from RTL to GDS with its closure stage on the routed
+database. At sign-off every check passes except the goal below: among them
+rtl, equiv, gatesim, mutants (26 of 30), coverage, setup and hold in both
+modes at every corner, slew, LVS, DRC, the power grid and IR drop. The
+project's own scan shift simulation, four-state reset check, SLVT share and
+skew checks pass.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Hold at FF (5 endpoints, -2.2 ps) and slew on 48 lane pins, for an ECO
-  stage on the routed database.
-- The `rtl` check reports registers that differ from the RTL while `equiv`
-  and gate-level simulation pass; the cause is not settled.
-- Mutants: 25 of 30 caught, against 26; the survivors are reasoned in
-  `runs/r06_mutants.rst`.
-- The locked throughput goal of 17,640 cycles is the four-lane budget; the
-  design has three lanes (23,520).
-- The project's own skew check between the two clocks (73.2 ps).
-- The ECO to 1152 MHz: the lineage, round script and its sign-off
-  configuration are written (`eco/README.rst`, `signoff/nsss_eco.toml`). A
-  first round on a copy of revision 1 touched 42 instances (0.04%) but its
-  detailed route stopped with DRT-1231, so revision 2 has no database yet.
+- The locked throughput goal of 17,640 cycles is the four-lane budget. The
+  requirements accept 3 to 5 lanes, and trial synthesis set three
+  (23,520 cycles); the design takes 22,923.
+- The project's own clock report applies the 60 ps clock-slew limit to
+  every pin of the trees, and one leaf buffer's input reads 66.6 ps at TT.
+  Sign-off, which judges the register clock pins, reads at most 42.6 ps.
+- Revision 2: ECO_STATUS
 
 ## RTL freeze
 
@@ -81,10 +84,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and their failing self-test, and `signoff run --early` on the placed database |
-| `make bench` | the eleven bench runs in Verilator |
+| `make bench` | the twelve bench runs in Verilator |
 | `make bench-lanes` | the bench at 3 and 5 lanes |
 | `make xcheck` | four-state reset check in Icarus |
-| `make place`, `cts`, `route`, `finish` | flow stages into `build/nsss/` |
+| `make place`, `cts`, `route`, `closure`, `finish` | flow stages into `build/nsss/` |
+| `make eco1`, `eco-signoff` | revision 2: an ECO round on revision 1's layout into `build/nsss_eco/`, and its sign-off |
 | `make signoff` | every stage to GDS, the sign-off command, then the own checks |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
