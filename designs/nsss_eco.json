@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -286,7 +286,7 @@ if {[sta::worst_slack -min] < 0} {
 }
 
 # Changed instances
-# A Vt swap keeps the footprint and pins, so the cell stays put with its wires.
+# A Vt swap keeps the footprint and pins, so the cell stays put.
 set changes {}
 set removed {}
 dict for {name state} $before {
@@ -311,6 +311,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rewired [llength [lsearch -all -not -index 0 [dict values $changes] swapped]]
+set swapped_only [expr {!$rewired && [dict size $changes] > 0}]
 
 # Legalize only resized and new cells
 if {$rewired} {
@@ -368,15 +369,15 @@ if {$slvt_share > 25.0} {
   error "SLVT cells are [format %.2f $slvt_share]% of the standard cells, more than 25%"
 }
 
-# Rewire the nets of resized, new and moved cells
-# Their old wires end at the old pin places, so they are destroyed and routed
-# again from the incremental global route. The router keeps every other net's
-# wires in its first passes.
+# Rewire the nets of every changed cell
+# The old wires of resized, new and moved cells end at the old pin places.
+# Swapped cells keep their pins, but a round of swaps alone left 41 of their
+# nets open at sign-off's LVS (run r08), so their nets are routed again too.
+# The router keeps every other net's wires in its first passes.
 set violations 0
-if {$rewired} {
+if {$rewired || $swapped_only} {
   set touched {}
   dict for {name change} $changes {
-    if {[lindex $change 0] eq "swapped"} continue
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -441,7 +442,7 @@ if {$rewired} {
     error "unrouted nets remain after the ECO route"
   }
 } else {
-  puts "Only Vt swaps: no wire changes"
+  puts "No cell changed"
 }
 
 # Record
