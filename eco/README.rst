@@ -97,14 +97,16 @@ In ``flow/eco.tcl`` a round:
    with a 10% margin, and skips the setup repair and the 4% count,
 #. fails if the running count passes 4% or SLVT passes 25%,
 #. if any cell was resized or added, legalizes those cells with every other
-   cell locked, destroys the wires of their nets and routes them again; when
+   cell locked, then destroys the wires of the nets of every changed cell,
+   swapped ones included, and routes them again; when
    the router stops with DRT-1231 on a pin without an access point, the
    wires of that pin's net are destroyed too and the router runs again, up
    to five times, and
 #. writes ``ecoN.odb`` and ``ecoN_changes.txt``.
 
-A Vt swap keeps the cell's footprint and pins in ASAP7, so a round of swaps
-alone keeps every wire and needs no router at all.
+A Vt swap keeps the cell's footprint and pins in ASAP7, so a swapped cell
+is not moved. Its nets are still routed again: a round of swaps alone that
+kept their wires left 41 nets open at sign-off (run r08).
 
 Two tool traps shape the script. ``extract_parasitics`` rewrites the wires
 it reads, and a database written after it held thousands of shorts and
@@ -157,35 +159,15 @@ count that the 4% is held to.
 Status
 ------
 
-No round has run on ``build/nsss`` into ``build/nsss_eco`` yet, and no
-revision-2 layout, GDS or sign-off exists. Round 1 was run four times on a
-copy of the routed revision 1 in a scratch folder. The first run extracted
-in the session that writes the layout and was stopped in the router. The
-other three took sign-off's parasitics, and the last of them also kept a
-site clear beside each new cell. The figures below are those of the script
-as it stands.
-
-.. list-table::
-   :header-rows: 1
-
-   * - at 868.06 ps
-     - before the round
-     - after the repair, before routing (estimate)
-   * - setup WNS / TNS at SS
-     - -11.7 / -12.3 ps, 2 endpoints
-     - +0.004 ps, 0 endpoints
-   * - hold WNS at FF
-     - -2.2 ps, 5 endpoints
-     - +2.0 ps, 0 endpoints
-
-The repair touched 42 instances (18 Vt swaps, 1 resized, 23 hold buffers),
-0.04% of revision 1's 94,167 standard cells, and SLVT stayed at 14.7%.
-Sign-off of revision 1 reports the same hold figure (-2.2 ps, 5 endpoints
-at FF), so those misses are revision 1's own.
-
-The detailed router did not finish. In its third pass it stopped in each
-of the three later runs with DRT-1231, no access point on the D pin of
-``g_lane[2].u_lane.ring_real[0][95]``, a flip-flop that the round does not
-touch. Until that is solved, only a round of Vt swaps alone, which skips
-the router, can complete. In these runs the swaps back to LVT fixed only
-part of the hold misses, so revision 1 as routed needs buffers.
+Round 1 ran on revision 1 of run r07 (``runs/r08_eco_round1.rst``). Before
+it, setup at 868.06 ps missed by 16.5 ps on 10 endpoints. Sixteen swaps
+from LVT to SLVT (0.02% of the standard cells) closed it, with no other
+change. A first try that kept the swapped cells' wires left 41 nets open
+at sign-off, so a round now routes those nets again. With them routed,
+sign-off passed lvs, parasitics, frozen, electrical, routing, drc and
+gatesim, and setup missed by 2.0 ps on one endpoint (power, ir and rtl were
+not run). Round 2 swapped one more cell and routed its 5 nets again, 17
+instances in all (0.02%). On that layout ``signoff run --only
+slack,parasitics,lvs,frozen,electrical,equiv`` passed all six, with setup
++0.85 ps at SS and hold +4.9 ps at FF. A whole sign-off run of revision 2
+after round 2 has not been made, so revision 2 is not signed off.

@@ -82,3 +82,13 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); drc passes
      - 12,796 um2 cells, 57.6% utilization
+   * - r08 (ECO to 868.06 ps, rounds 1 and 2)
+     - ad2e9a3
+     - revision 2 GDS; sign-off of round 1 whole, of round 2 in part
+     - at 868.06 ps: -2.0 / -2.0 after round 1, +0.9 / 0 after round 2
+     - +4.9 at FF
+     - +0.9, 0
+     -
+     - 0 (router); drc passes after round 1
+     - 17 Vt swaps since revision 1 (0.02%)
+

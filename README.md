@@ -16,9 +16,9 @@ Revision 1, at 1105.92 MHz, is laid out from RTL to GDS with the committed
 flow and passes every sign-off check but one (run r07, flow of commit
 c432ffa, RTL of 58199e6). The one open item is the locked throughput goal,
 which is the four-lane budget while the design has three lanes (see below),
-so the design is **not signed off**. Revision 2, the ECO to 1152 MHz, has a
-first round on that layout (16 Vt swaps) and its own sign-off run
-(`eco/README.rst`).
+so the design is **not signed off**. Revision 2, the ECO to 1152 MHz, meets
+timing after two rounds of Vt swaps on that layout (17 instances), but has
+had a whole sign-off run only after its first round (`eco/README.rst`).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ estimate.
 |---|---|---|---|
 | `core_clk` setup at SS, OCV, extracted | 904.22 ps | +19.7 ps | `signoff` slack |
 | hold at SS, TT and FF, both modes | no violation | +4.8 ps worst (FF); shift mode +4.8 ps | `signoff` slack |
-| setup at the ECO period | 868.06 ps | -16.5 ps, 10 endpoints, on revision 1; ECO_FIGURE | `make figures`, `eco/README.rst` |
+| setup at the ECO period | 868.06 ps | -16.5 ps on 10 endpoints on revision 1; +0.9 ps after ECO round 2 (17 instances) | `make figures`; `signoff --only` on revision 2 (r08) |
 | slew, capacitance | Liberty's limits | no pin over | `signoff` electrical |
 | throughput per occurrence | ceil(504 / lanes) x 140 = 23,520 at 3 lanes | 22,923 cycles | bench `workload` |
 | size | about 50,000 cells, estimate until trial synthesis | 87,140 cells at 3 lanes | `signoff` size |
@@ -67,7 +67,14 @@ Open, each listed in `signoff/pending` with its figure:
 - The project's own clock report applies the 60 ps clock-slew limit to
   every pin of the trees, and one leaf buffer's input reads 66.6 ps at TT.
   Sign-off, which judges the register clock pins, reads at most 42.6 ps.
-- Revision 2: ECO_STATUS
+- Revision 2, the ECO to 1152 MHz (`runs/r08_eco_round1.rst`). Round 1
+  swapped 16 cells to SLVT and routed their nets again. Its sign-off passed
+  lvs, parasitics, frozen, electrical, routing, drc and gatesim, and missed
+  setup at 868.06 ps by 2.0 ps on one endpoint (power, ir and rtl were not
+  run). Round 2 swapped one more cell. `signoff run --only
+  slack,parasitics,lvs,frozen,electrical,equiv` on it passed all six
+  (setup +0.85 ps, hold +4.9 ps); a whole run of revision 2 after round 2
+  has not been made.
 
 ## RTL freeze
 
@@ -89,7 +96,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make xcheck` | four-state reset check in Icarus |
 | `make place`, `cts`, `route`, `closure`, `finish` | flow stages into `build/nsss/` |
 | `make eco1`, `eco-signoff` | revision 2: an ECO round on revision 1's layout into `build/nsss_eco/`, and its sign-off |
-| `make signoff` | every stage to GDS, the sign-off command, then the own checks |
+| `make signoff` | every stage to GDS, the sign-off command, the own checks, then ECO round 1 and its sign-off |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
 `.ci/run` installs what it needs and calls `make ci`. Runs and their records
