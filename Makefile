@@ -80,14 +80,14 @@ include flow/stages.mk
 
 # Sign-off: every stage from RTL to GDS, the sign-off command, the
 # project's own checks of what the command does not measure, then the ECO
-# to 1152 MHz on that layout and its sign-off
+# to 1152 MHz on that layout (two rounds) and its sign-off
 SIGNOFF_OUT ?= build/signoff/nsss
 
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(NUM_THREADS) || status=1; \
 	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k clock_report figures scan_sim xcheck || status=1; \
-	$(MAKE) eco1 eco-signoff || status=1; \
+	$(MAKE) eco1 eco2 eco-signoff || status=1; \
 	exit $$status
 
 # Model, tables and vectors. The tables and vectors are committed; these

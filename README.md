@@ -95,8 +95,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make bench-lanes` | the bench at 3 and 5 lanes |
 | `make xcheck` | four-state reset check in Icarus |
 | `make place`, `cts`, `route`, `closure`, `finish` | flow stages into `build/nsss/` |
-| `make eco1`, `eco-signoff` | revision 2: an ECO round on revision 1's layout into `build/nsss_eco/`, and its sign-off |
-| `make signoff` | every stage to GDS, the sign-off command, the own checks, then ECO round 1 and its sign-off |
+| `make eco1`, `eco2`, `eco-signoff` | revision 2: ECO rounds on revision 1's layout into `build/nsss_eco/`, and its sign-off |
+| `make signoff` | every stage to GDS, the sign-off command, the own checks, then ECO rounds 1 and 2 and their sign-off |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
 `.ci/run` installs what it needs and calls `make ci`. Runs and their records
