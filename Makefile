@@ -52,6 +52,25 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
+# Feed points: sign-off's configurations must hold the ones that the grid
+# stage generates. power-sources-write copies them in; the self-test needs
+# the check to fail on a copy with one point moved.
+POWER_CONFIGS := signoff/nsss.toml signoff/nsss_eco.toml
+
+power-sources: $(BUILD_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/power_sources.py --check $(BUILD_DIR)/power_sources.toml $(POWER_CONFIGS)
+
+power-sources-write: $(BUILD_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/power_sources.py --write $(BUILD_DIR)/power_sources.toml $(POWER_CONFIGS)
+
+power-sources-selftest: $(BUILD_DIR)/2_floorplan.odb
+	@mkdir -p $(BUILD_DIR)/power-sources-selftest
+	sed '0,/\["M7", [0-9.]*, /s//["M7", 1.000, /' signoff/nsss.toml > $(BUILD_DIR)/power-sources-selftest/nsss.toml
+	@if $(PYTHON) scripts/power_sources.py --check $(BUILD_DIR)/power_sources.toml \
+	    $(BUILD_DIR)/power-sources-selftest/nsss.toml; then \
+	  echo "power-sources self-test: the check passed a moved feed point: FAIL"; exit 1; \
+	else echo "power-sources self-test: the check failed on a moved feed point: PASS"; fi
+
 # Placement
 $(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/setup.tcl \
     constraints/func.sdc
@@ -92,7 +111,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k clock_report figures scan_sim xcheck hold_report pictures || status=1; \
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report figures scan_sim xcheck hold_report pictures || status=1; \
 	$(MAKE) eco1 eco2 || status=1; \
 	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) -k eco-own-checks eco-frozen eco-records || status=1; \
@@ -123,7 +142,7 @@ ci-function:
 ci-early: $(BUILD_DIR)/3_1_gplace.odb
 	$(SIGNOFF) run signoff/nsss.toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/ci-early -j $(NUM_THREADS)
 
-ci: model-check ci-function ci-flow ci-selftest ci-early
+ci: model-check ci-function ci-flow ci-selftest power-sources power-sources-selftest ci-early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

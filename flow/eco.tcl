@@ -118,6 +118,8 @@ proc slow_hold_paths {margin} {
   puts "Hold repair by Vt: $swapped cells back to LVT"
 }
 
+source [file join [file dirname [info script]] clock_closure.tcl]
+
 # New cells join no group. Those placed inside a lane's region join that lane,
 # or legalization would have to move them out.
 proc join_lane_regions {} {
@@ -240,6 +242,8 @@ global_route -start_incremental
 # extraction, which the new wires will change a little.
 if {$eco_kind eq "closure"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_clock_slew 55.0
+  delay_capture_clocks [expr {904.22 - 868.05}] 5.0 5.0
 }
 
 # Setup repair (timing round)

@@ -145,13 +145,20 @@ set south_pins {s_axil_* m_axis_* irq}
 set north_pins {core_clk axi_clk core_rst_n axi_rst_n scan_*}
 
 # Power grid
-# The top's M8 straps are taken at this pitch for each net, so the block's M7
-# straps use it too and every crossing is a feed point. It is a multiple of
-# both the M7 (64 nm) and the M8 (80 nm) track pitch.
-set m7_strap_pitch 20.48
+# The top's M8 straps are taken at 20.48 um for each net, a multiple of both
+# the M7 (64 nm) and the M8 (80 nm) track pitch, and every crossing with an
+# M7 strap of the same net is a feed point. The M7 straps of each net run at
+# half that pitch: the deck allows M7 no wider than 640 nm, and at 20.48 um
+# the FFT's SRAMs, 3.7 mW each on 88 um2, read 3.05% of static drop at
+# 1152 MHz (run r10).
+set top_m8_pitch 20.48
+set top_m8_offset 5.12
+set m7_strap_pitch 10.24
 set m7_strap_width 0.544
 set m7_strap_offset 5.12
-set top_m8_offset 5.12
+# Finer M5 and M6 straps over the FFT's SRAMs
+set fft_sram_master fakeram7_64x28
+set fft_strap_pitch 1.08
 
 # Parasitics of a routed database, as sign-off has them
 # Sign-off extracts with the platform's rules after giving the cuts the

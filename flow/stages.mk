@@ -15,7 +15,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl c
 # misses on extracted parasitics, at revision 1's period. Its second session
 # extracts the result and records its timing.
 REVISION_PERIOD ?= 904.22
-$(BUILD_DIR)/5_2_closure.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc
+$(BUILD_DIR)/5_2_closure.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/clock_closure.tcl flow/setup.tcl constraints/func.sdc
 	rm -f $(BUILD_DIR)/closure_changes.txt $(BUILD_DIR)/closure_input.spef
 	$(call run_stage,env ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) \
 	  ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_OUTPUT=$(BUILD_DIR)/5_2_closure.odb \

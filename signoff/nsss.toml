@@ -70,172 +70,330 @@ reason = "only whole 32-bit words are decoded, so the byte offset is ignored, as
 # same net. Both are taken at a pitch of 20.48 um for each net, with VSS
 # half a pitch from VDD. Written by flow/pdn.tcl for the current floorplan.
 [power]
+# power.sources: written by scripts/power_sources.py from the feed points that flow/pdn.tcl generates; do not edit by hand
 sources.VDD = [
-  ["M7", 18.060, 7.820],
-  ["M7", 38.540, 7.820],
-  ["M7", 59.020, 7.820],
-  ["M7", 79.500, 7.820],
-  ["M7", 99.980, 7.820],
-  ["M7", 120.460, 7.820],
-  ["M7", 140.940, 7.820],
-  ["M7", 161.420, 7.820],
-  ["M7", 181.900, 7.820],
-  ["M7", 202.380, 7.820],
-  ["M7", 222.860, 7.820],
-  ["M7", 18.060, 28.300],
-  ["M7", 38.540, 28.300],
-  ["M7", 59.020, 28.300],
-  ["M7", 79.500, 28.300],
-  ["M7", 99.980, 28.300],
-  ["M7", 120.460, 28.300],
-  ["M7", 140.940, 28.300],
-  ["M7", 161.420, 28.300],
-  ["M7", 181.900, 28.300],
-  ["M7", 202.380, 28.300],
-  ["M7", 222.860, 28.300],
-  ["M7", 18.060, 48.780],
-  ["M7", 38.540, 48.780],
-  ["M7", 59.020, 48.780],
-  ["M7", 79.500, 48.780],
-  ["M7", 99.980, 48.780],
-  ["M7", 120.460, 48.780],
-  ["M7", 140.940, 48.780],
-  ["M7", 161.420, 48.780],
-  ["M7", 181.900, 48.780],
-  ["M7", 202.380, 48.780],
-  ["M7", 222.860, 48.780],
-  ["M7", 18.060, 69.260],
-  ["M7", 38.540, 69.260],
-  ["M7", 59.020, 69.260],
-  ["M7", 79.500, 69.260],
-  ["M7", 99.980, 69.260],
-  ["M7", 120.460, 69.260],
-  ["M7", 140.940, 69.260],
-  ["M7", 161.420, 69.260],
-  ["M7", 181.900, 69.260],
-  ["M7", 202.380, 69.260],
-  ["M7", 222.860, 69.260],
-  ["M7", 18.060, 89.740],
-  ["M7", 38.540, 89.740],
-  ["M7", 59.020, 89.740],
-  ["M7", 79.500, 89.740],
-  ["M7", 99.980, 89.740],
-  ["M7", 120.460, 89.740],
-  ["M7", 140.940, 89.740],
-  ["M7", 161.420, 89.740],
-  ["M7", 181.900, 89.740],
-  ["M7", 202.380, 89.740],
-  ["M7", 222.860, 89.740],
-  ["M7", 18.060, 110.220],
-  ["M7", 38.540, 110.220],
-  ["M7", 59.020, 110.220],
-  ["M7", 79.500, 110.220],
-  ["M7", 99.980, 110.220],
-  ["M7", 120.460, 110.220],
-  ["M7", 140.940, 110.220],
-  ["M7", 161.420, 110.220],
-  ["M7", 181.900, 110.220],
-  ["M7", 202.380, 110.220],
-  ["M7", 222.860, 110.220],
-  ["M7", 18.060, 130.700],
-  ["M7", 38.540, 130.700],
-  ["M7", 59.020, 130.700],
-  ["M7", 79.500, 130.700],
-  ["M7", 99.980, 130.700],
-  ["M7", 120.460, 130.700],
-  ["M7", 140.940, 130.700],
-  ["M7", 161.420, 130.700],
-  ["M7", 181.900, 130.700],
-  ["M7", 202.380, 130.700],
-  ["M7", 222.860, 130.700],
-  ["M7", 18.060, 151.180],
-  ["M7", 38.540, 151.180],
-  ["M7", 59.020, 151.180],
-  ["M7", 79.500, 151.180],
-  ["M7", 99.980, 151.180],
-  ["M7", 120.460, 151.180],
-  ["M7", 140.940, 151.180],
-  ["M7", 161.420, 151.180],
-  ["M7", 181.900, 151.180],
-  ["M7", 202.380, 151.180],
-  ["M7", 222.860, 151.180],
+  ["M7", 12.940, 7.820],
+  ["M7", 23.180, 7.820],
+  ["M7", 33.420, 7.820],
+  ["M7", 43.660, 7.820],
+  ["M7", 53.900, 7.820],
+  ["M7", 64.140, 7.820],
+  ["M7", 74.380, 7.820],
+  ["M7", 84.620, 7.820],
+  ["M7", 94.860, 7.820],
+  ["M7", 105.100, 7.820],
+  ["M7", 115.340, 7.820],
+  ["M7", 125.580, 7.820],
+  ["M7", 135.820, 7.820],
+  ["M7", 146.060, 7.820],
+  ["M7", 156.300, 7.820],
+  ["M7", 166.540, 7.820],
+  ["M7", 176.780, 7.820],
+  ["M7", 187.020, 7.820],
+  ["M7", 197.260, 7.820],
+  ["M7", 207.500, 7.820],
+  ["M7", 217.740, 7.820],
+  ["M7", 12.940, 28.300],
+  ["M7", 23.180, 28.300],
+  ["M7", 33.420, 28.300],
+  ["M7", 43.660, 28.300],
+  ["M7", 53.900, 28.300],
+  ["M7", 64.140, 28.300],
+  ["M7", 74.380, 28.300],
+  ["M7", 84.620, 28.300],
+  ["M7", 94.860, 28.300],
+  ["M7", 105.100, 28.300],
+  ["M7", 115.340, 28.300],
+  ["M7", 125.580, 28.300],
+  ["M7", 135.820, 28.300],
+  ["M7", 146.060, 28.300],
+  ["M7", 156.300, 28.300],
+  ["M7", 166.540, 28.300],
+  ["M7", 176.780, 28.300],
+  ["M7", 187.020, 28.300],
+  ["M7", 197.260, 28.300],
+  ["M7", 207.500, 28.300],
+  ["M7", 217.740, 28.300],
+  ["M7", 12.940, 48.780],
+  ["M7", 23.180, 48.780],
+  ["M7", 33.420, 48.780],
+  ["M7", 43.660, 48.780],
+  ["M7", 53.900, 48.780],
+  ["M7", 64.140, 48.780],
+  ["M7", 74.380, 48.780],
+  ["M7", 84.620, 48.780],
+  ["M7", 94.860, 48.780],
+  ["M7", 105.100, 48.780],
+  ["M7", 115.340, 48.780],
+  ["M7", 125.580, 48.780],
+  ["M7", 135.820, 48.780],
+  ["M7", 146.060, 48.780],
+  ["M7", 156.300, 48.780],
+  ["M7", 166.540, 48.780],
+  ["M7", 176.780, 48.780],
+  ["M7", 187.020, 48.780],
+  ["M7", 197.260, 48.780],
+  ["M7", 207.500, 48.780],
+  ["M7", 217.740, 48.780],
+  ["M7", 12.940, 69.260],
+  ["M7", 23.180, 69.260],
+  ["M7", 33.420, 69.260],
+  ["M7", 43.660, 69.260],
+  ["M7", 53.900, 69.260],
+  ["M7", 64.140, 69.260],
+  ["M7", 74.380, 69.260],
+  ["M7", 84.620, 69.260],
+  ["M7", 94.860, 69.260],
+  ["M7", 105.100, 69.260],
+  ["M7", 115.340, 69.260],
+  ["M7", 125.580, 69.260],
+  ["M7", 135.820, 69.260],
+  ["M7", 146.060, 69.260],
+  ["M7", 156.300, 69.260],
+  ["M7", 166.540, 69.260],
+  ["M7", 176.780, 69.260],
+  ["M7", 187.020, 69.260],
+  ["M7", 197.260, 69.260],
+  ["M7", 207.500, 69.260],
+  ["M7", 217.740, 69.260],
+  ["M7", 12.940, 89.740],
+  ["M7", 23.180, 89.740],
+  ["M7", 33.420, 89.740],
+  ["M7", 43.660, 89.740],
+  ["M7", 53.900, 89.740],
+  ["M7", 64.140, 89.740],
+  ["M7", 74.380, 89.740],
+  ["M7", 84.620, 89.740],
+  ["M7", 94.860, 89.740],
+  ["M7", 105.100, 89.740],
+  ["M7", 115.340, 89.740],
+  ["M7", 125.580, 89.740],
+  ["M7", 135.820, 89.740],
+  ["M7", 146.060, 89.740],
+  ["M7", 156.300, 89.740],
+  ["M7", 166.540, 89.740],
+  ["M7", 176.780, 89.740],
+  ["M7", 187.020, 89.740],
+  ["M7", 197.260, 89.740],
+  ["M7", 207.500, 89.740],
+  ["M7", 217.740, 89.740],
+  ["M7", 12.940, 110.220],
+  ["M7", 23.180, 110.220],
+  ["M7", 33.420, 110.220],
+  ["M7", 43.660, 110.220],
+  ["M7", 53.900, 110.220],
+  ["M7", 64.140, 110.220],
+  ["M7", 74.380, 110.220],
+  ["M7", 84.620, 110.220],
+  ["M7", 94.860, 110.220],
+  ["M7", 105.100, 110.220],
+  ["M7", 115.340, 110.220],
+  ["M7", 125.580, 110.220],
+  ["M7", 135.820, 110.220],
+  ["M7", 146.060, 110.220],
+  ["M7", 156.300, 110.220],
+  ["M7", 166.540, 110.220],
+  ["M7", 176.780, 110.220],
+  ["M7", 187.020, 110.220],
+  ["M7", 197.260, 110.220],
+  ["M7", 207.500, 110.220],
+  ["M7", 217.740, 110.220],
+  ["M7", 12.940, 130.700],
+  ["M7", 23.180, 130.700],
+  ["M7", 33.420, 130.700],
+  ["M7", 43.660, 130.700],
+  ["M7", 53.900, 130.700],
+  ["M7", 64.140, 130.700],
+  ["M7", 74.380, 130.700],
+  ["M7", 84.620, 130.700],
+  ["M7", 94.860, 130.700],
+  ["M7", 105.100, 130.700],
+  ["M7", 115.340, 130.700],
+  ["M7", 125.580, 130.700],
+  ["M7", 135.820, 130.700],
+  ["M7", 146.060, 130.700],
+  ["M7", 156.300, 130.700],
+  ["M7", 166.540, 130.700],
+  ["M7", 176.780, 130.700],
+  ["M7", 187.020, 130.700],
+  ["M7", 197.260, 130.700],
+  ["M7", 207.500, 130.700],
+  ["M7", 217.740, 130.700],
+  ["M7", 12.940, 151.180],
+  ["M7", 23.180, 151.180],
+  ["M7", 33.420, 151.180],
+  ["M7", 43.660, 151.180],
+  ["M7", 53.900, 151.180],
+  ["M7", 64.140, 151.180],
+  ["M7", 74.380, 151.180],
+  ["M7", 84.620, 151.180],
+  ["M7", 94.860, 151.180],
+  ["M7", 105.100, 151.180],
+  ["M7", 115.340, 151.180],
+  ["M7", 125.580, 151.180],
+  ["M7", 135.820, 151.180],
+  ["M7", 146.060, 151.180],
+  ["M7", 156.300, 151.180],
+  ["M7", 166.540, 151.180],
+  ["M7", 176.780, 151.180],
+  ["M7", 187.020, 151.180],
+  ["M7", 197.260, 151.180],
+  ["M7", 207.500, 151.180],
+  ["M7", 217.740, 151.180],
 ]
 sources.VSS = [
   ["M7", 7.820, 18.060],
+  ["M7", 18.060, 18.060],
   ["M7", 28.300, 18.060],
+  ["M7", 38.540, 18.060],
   ["M7", 48.780, 18.060],
+  ["M7", 59.020, 18.060],
   ["M7", 69.260, 18.060],
+  ["M7", 79.500, 18.060],
   ["M7", 89.740, 18.060],
+  ["M7", 99.980, 18.060],
   ["M7", 110.220, 18.060],
+  ["M7", 120.460, 18.060],
   ["M7", 130.700, 18.060],
+  ["M7", 140.940, 18.060],
   ["M7", 151.180, 18.060],
+  ["M7", 161.420, 18.060],
   ["M7", 171.660, 18.060],
+  ["M7", 181.900, 18.060],
   ["M7", 192.140, 18.060],
+  ["M7", 202.380, 18.060],
   ["M7", 212.620, 18.060],
+  ["M7", 222.860, 18.060],
   ["M7", 7.820, 38.540],
+  ["M7", 18.060, 38.540],
   ["M7", 28.300, 38.540],
+  ["M7", 38.540, 38.540],
   ["M7", 48.780, 38.540],
+  ["M7", 59.020, 38.540],
   ["M7", 69.260, 38.540],
+  ["M7", 79.500, 38.540],
   ["M7", 89.740, 38.540],
+  ["M7", 99.980, 38.540],
   ["M7", 110.220, 38.540],
+  ["M7", 120.460, 38.540],
   ["M7", 130.700, 38.540],
+  ["M7", 140.940, 38.540],
   ["M7", 151.180, 38.540],
+  ["M7", 161.420, 38.540],
   ["M7", 171.660, 38.540],
+  ["M7", 181.900, 38.540],
   ["M7", 192.140, 38.540],
+  ["M7", 202.380, 38.540],
   ["M7", 212.620, 38.540],
+  ["M7", 222.860, 38.540],
   ["M7", 7.820, 59.020],
+  ["M7", 18.060, 59.020],
   ["M7", 28.300, 59.020],
+  ["M7", 38.540, 59.020],
   ["M7", 48.780, 59.020],
+  ["M7", 59.020, 59.020],
   ["M7", 69.260, 59.020],
+  ["M7", 79.500, 59.020],
   ["M7", 89.740, 59.020],
+  ["M7", 99.980, 59.020],
   ["M7", 110.220, 59.020],
+  ["M7", 120.460, 59.020],
   ["M7", 130.700, 59.020],
+  ["M7", 140.940, 59.020],
   ["M7", 151.180, 59.020],
+  ["M7", 161.420, 59.020],
   ["M7", 171.660, 59.020],
+  ["M7", 181.900, 59.020],
   ["M7", 192.140, 59.020],
+  ["M7", 202.380, 59.020],
   ["M7", 212.620, 59.020],
+  ["M7", 222.860, 59.020],
   ["M7", 7.820, 79.500],
+  ["M7", 18.060, 79.500],
   ["M7", 28.300, 79.500],
+  ["M7", 38.540, 79.500],
   ["M7", 48.780, 79.500],
+  ["M7", 59.020, 79.500],
   ["M7", 69.260, 79.500],
+  ["M7", 79.500, 79.500],
   ["M7", 89.740, 79.500],
+  ["M7", 99.980, 79.500],
   ["M7", 110.220, 79.500],
+  ["M7", 120.460, 79.500],
   ["M7", 130.700, 79.500],
+  ["M7", 140.940, 79.500],
   ["M7", 151.180, 79.500],
+  ["M7", 161.420, 79.500],
   ["M7", 171.660, 79.500],
+  ["M7", 181.900, 79.500],
   ["M7", 192.140, 79.500],
+  ["M7", 202.380, 79.500],
   ["M7", 212.620, 79.500],
+  ["M7", 222.860, 79.500],
   ["M7", 7.820, 99.980],
+  ["M7", 18.060, 99.980],
   ["M7", 28.300, 99.980],
+  ["M7", 38.540, 99.980],
   ["M7", 48.780, 99.980],
+  ["M7", 59.020, 99.980],
   ["M7", 69.260, 99.980],
+  ["M7", 79.500, 99.980],
   ["M7", 89.740, 99.980],
+  ["M7", 99.980, 99.980],
   ["M7", 110.220, 99.980],
+  ["M7", 120.460, 99.980],
   ["M7", 130.700, 99.980],
+  ["M7", 140.940, 99.980],
   ["M7", 151.180, 99.980],
+  ["M7", 161.420, 99.980],
   ["M7", 171.660, 99.980],
+  ["M7", 181.900, 99.980],
   ["M7", 192.140, 99.980],
+  ["M7", 202.380, 99.980],
   ["M7", 212.620, 99.980],
+  ["M7", 222.860, 99.980],
   ["M7", 7.820, 120.460],
+  ["M7", 18.060, 120.460],
   ["M7", 28.300, 120.460],
+  ["M7", 38.540, 120.460],
   ["M7", 48.780, 120.460],
+  ["M7", 59.020, 120.460],
   ["M7", 69.260, 120.460],
+  ["M7", 79.500, 120.460],
   ["M7", 89.740, 120.460],
+  ["M7", 99.980, 120.460],
   ["M7", 110.220, 120.460],
+  ["M7", 120.460, 120.460],
   ["M7", 130.700, 120.460],
+  ["M7", 140.940, 120.460],
   ["M7", 151.180, 120.460],
+  ["M7", 161.420, 120.460],
   ["M7", 171.660, 120.460],
+  ["M7", 181.900, 120.460],
   ["M7", 192.140, 120.460],
+  ["M7", 202.380, 120.460],
   ["M7", 212.620, 120.460],
+  ["M7", 222.860, 120.460],
   ["M7", 7.820, 140.940],
+  ["M7", 18.060, 140.940],
   ["M7", 28.300, 140.940],
+  ["M7", 38.540, 140.940],
   ["M7", 48.780, 140.940],
+  ["M7", 59.020, 140.940],
   ["M7", 69.260, 140.940],
+  ["M7", 79.500, 140.940],
   ["M7", 89.740, 140.940],
+  ["M7", 99.980, 140.940],
   ["M7", 110.220, 140.940],
+  ["M7", 120.460, 140.940],
   ["M7", 130.700, 140.940],
+  ["M7", 140.940, 140.940],
   ["M7", 151.180, 140.940],
+  ["M7", 161.420, 140.940],
   ["M7", 171.660, 140.940],
+  ["M7", 181.900, 140.940],
   ["M7", 192.140, 140.940],
+  ["M7", 202.380, 140.940],
   ["M7", 212.620, 140.940],
+  ["M7", 222.860, 140.940],
 ]
