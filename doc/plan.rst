@@ -323,7 +323,12 @@ typical corner. We apply it at the slow corner and on every tree pin, since a
 buffer input that switches slowly adds delay that OCV then scales. It is
 6.9% of the revision-2 period, inside the usual 10% for a clock. Both SDCs
 set it with ``set_max_transition -clock_path``, and ``scripts/clock_report.tcl``
-reads every tree pin of the final layout against it.
+reads every tree pin of the final layout against it. The tree builder
+clusters at most 25 um of sinks under one leaf buffer, and sizes up a tree
+buffer whose loads switch slower than 50 ps on the placement estimate; the
+closure stage sizes up any whose loads read over 55 ps on the extracted
+layout. In run r10 a leaf of 12 registers ran 45 um along the channel west
+of bank 4's SRAM and read 63.8 ps at SS once routed.
 
 An event from ``core_clk`` to ``axi_clk`` is a level held until the
 other side acknowledges it, because ``axi_clk`` sees only every second edge
@@ -459,11 +464,17 @@ Power and layers
 ----------------
 
 Signals use M1 to M7. M8 and M9 belong to the top's grid. The block's grid
-is M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's
-supply pins. The M7 straps follow the pitch at which the top's M8 straps will
-cross them, and the drop analysis feeds the grid at those crossings. The
-static drop stays under 3% of the supply on VDD and on VSS, with 2.0 mW per
-256x64, 1.2 mW per 256x32 and 0.5 mW per 64x28. Vias from M6 to M7 use a cut
+is M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 straps that carry the
+block's supply pins. The top's M8 straps are assumed at 20.48 um for each
+net, and the drop analysis feeds the grid where they cross an M7 strap of the
+same net. The M7 straps of each net run at half that pitch, 10.24 um, since
+the deck allows M7 no wider than 640 nm; over the two FFT SRAMs the M5 and M6
+straps run at 1.08 um. The static drop stays under 3% of the supply on VDD
+and on VSS in both revisions. The SRAM views give each FFT SRAM 3.7 mW on the
+workload at 1152 MHz, on 88 um2: with M7 at 20.48 um and the core's straps
+over them, revision 2 of run r10 read 3.05% there, and the same layout with
+the present grid read 2.14% (a trial that rebuilt the grid on that layout
+alone and repeated sign-off's drop analysis). Vias from M6 to M7 use a cut
 pitch that meets the deck's V6 spacing.
 
 LVT is the main flavour, for flip-flops and clock buffers. SLVT is allowed
@@ -494,6 +505,18 @@ that falls short, legalizes only new and resized cells, and routes again
 only the nets whose pins changed. Fill and GDS follow from its database. It
 is part of the first revision, so it does not count against the ECO's
 allowance.
+
+The closure stage also sizes up clock-tree buffers against 55 ps of slew on
+the extracted layout, and gives useful skew to the registers that miss the
+revision-2 period at their D pin: each gets a buffer of its own (BUFx2, 21
+to 27 ps at SS) on its clock pin, where every path that it launches keeps
+5 ps of setup at 868.05 ps after the delay and its D and SI pins keep 5 ps
+of hold at each corner. Registers on ports or on paths from ``axi_clk`` are
+left alone, so that port budgets and the balance of the clocks hold. The
+worst paths at 868.05 ps are FFT multiplier stages of about 24 cells, all
+SLVT, which sizing cannot shorten; in run r10 the last of them was captured
+49 ps ahead of its launch, and the ECO's swaps and sizing left it 3.0 ps
+short. The clock tree is frozen in the ECO, so this is revision 1's work.
 
 ECO to 1152 MHz
 ---------------
