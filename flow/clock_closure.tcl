@@ -37,6 +37,18 @@ proc repair_clock_slew {limit} {
     if {!$changed} break
   }
   puts "Clock slew repair: $resized tree buffers sized up"
+  # What is left over the limit, the largest size included
+  set left 0
+  foreach inst [get_cells -filter "ref_name =~ BUF*"] {
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    if {![llength [get_property $outputs clocks]]} continue
+    set slew [load_slew $inst]
+    if {$slew <= $limit} continue
+    incr left
+    puts [format "clock slew: %s (%s) still drives %.1f ps" [get_full_name $inst] \
+      [get_property $inst ref_name] $slew]
+  }
+  puts "Clock slew repair: $left tree buffers still over [format %.0f $limit] ps"
 }
 
 # Useful skew (closure)

@@ -44,14 +44,18 @@ puts "SRAM clock pins taken off: [expr {[llength $sram_clocks] / 2}]"
 # FFT SRAMs moved east past them, and one leaf net spanned 48 um of the west
 # edge, 71 ps of slew at SS in run r07. The buffers that now land on a macro
 # are legalized beside it.
-# Leaf clusters span at most 25 um. In run r10 one leaf net of 12 registers
-# ran 45 um along the channel west of bank 4's SRAM and read 63.8 ps of slew
-# at SS once routed, against 50 ps on the placement estimate.
+# Leaf clusters span at most 25 um and hold at most 10 sinks. In run r10 one
+# leaf net of 12 registers ran 45 um along the channel west of bank 4's SRAM
+# and read 63.8 ps of slew at SS once routed, against 50 ps on the placement
+# estimate. With the span alone (run r11) the builder took clusters of up to
+# 30 sinks, and 29 tree buffers read over 55 ps on global-route parasitics,
+# up to 86 ps; with both limits, 2 did, up to 58.9 ps.
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size 10 \
   -sink_clustering_max_diameter 25 \
   -no_obstruction_aware \
   -repair_clock_nets
