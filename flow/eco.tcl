@@ -294,8 +294,13 @@ if {$eco_kind eq "timing" && [sta::worst_slack -max] < 0} {
 # Hold repair
 # Swaps keep every wire, and so sign-off's parasitics, so they aim at 1 ps.
 # Buffers get new wires, so they go only where swaps fall short, with 5 ps.
-slow_hold_paths 1
-if {[sta::worst_slack -min] < 0} {
+# A closure round has resized tree buffers and added skew buffers, whose
+# clock wires are routed again, so it aims at 5 ps throughout: in run r11
+# two SI pins read 1 ps or more on the estimate and -3.3 ps at FF once the
+# round was routed.
+set hold_target [expr {$eco_kind eq "closure" ? 5.0 : 1.0}]
+slow_hold_paths $hold_target
+if {[sta::worst_slack -min] < ($eco_kind eq "closure" ? $hold_target : 0.0)} {
   repair_hold \
     -hold_margin 5 \
     -skip_buffer_removal \
