@@ -119,3 +119,12 @@ clock tree use ideal clocks, so they are estimates.
      -
      - 0 (router)
      - 47 instances since revision 1 (0.05%)
+   * - r11 (grid at 10.24 um, leaf span, closure clock repairs; revision 1, stopped before the own checks)
+     - 2ce561b
+     - GDS, whole sign-off: SIGNOFF FAIL (hold, clock slew)
+     - +22.9 / 0 (extracted, sign-off)
+     - -3.3 at FF, 2 SI pins
+     - not run
+     - 0
+     - 0 (router); drc passes
+     - 88,722 placed cells, 55.9% utilization; 23 clock pins over 60 ps at TT; VDD drop 2.06%
