@@ -128,3 +128,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); drc passes
      - 88,722 placed cells, 55.9% utilization; 23 clock pins over 60 ps at TT; VDD drop 2.06%
+   * - r12 (one clean make signoff: grid, tree span and size, closure clock repairs and useful skew)
+     - f9ef1a3
+     - GDS, whole sign-off: SIGNOFF PASS, every own check passing
+     - +17.2 / 0 (extracted, sign-off)
+     - +5.0 at FF, both modes
+     - +0.3, 0 (extracted, own figures)
+     - 0
+     - 0 (router); drc passes
+     - 12,451 um2 cells, 56.5% utilization, 89,822 placed cells; VDD drop 2.07%

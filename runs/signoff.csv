@@ -1,15 +1,15 @@
 name,figure,value
 nsss,bench_occurrence_cycles,22923
-nsss,cell_area_um2,12486.9
+nsss,cell_area_um2,12450.8
 nsss,core_area_um2,33795.9
 nsss,die_area_um2,35851.4
 nsss,excepted_endpoints,24
 nsss,exceptions,16
-nsss,hold_slack_ns,0.004824
+nsss,hold_slack_ns,0.005002
 nsss,max_delays_ns,12.7127
 nsss,period_ns,0.90422
-nsss,power_mw,111.567
-nsss,setup_slack_ns,0.017566
+nsss,power_mw,111.14
+nsss,setup_slack_ns,0.017156
 nsss,synth_cells,87140
 nsss,timed_endpoints,48500
-nsss,wire_length_um,443000
+nsss,wire_length_um,444889
