@@ -23,8 +23,9 @@ Revisions
 ---------
 
 The two revisions have the same function, outline, pins, macros, power grid
-and clock trees. Revision 2 is a timing ECO of the routed revision 1, with
-44 cells swapped from LVT to SLVT and 3 hold buffers resized (r10).
+and clock trees. Revision 2 is a timing ECO of the routed revision 1. In r12
+revision 1 already met 868.05 ps, and both rounds changed no instance; in
+r10 they swapped 44 cells from LVT to SLVT and resized 3 hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +76,11 @@ The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
    * - SDC
      - one per mode (func, shift), with the port delays resolved to numbers
 
-The views of one revision belong together. The netlists of the two
-revisions differ in 47 cells and their functional SDCs in the period, so
-views must not be mixed between them. On r10 the 38 read-back checks of
-revision 1's views passed.
+The views of one revision belong together. The functional SDCs of the two
+revisions differ in the period, and their netlists in whatever the rounds
+changed (47 cells in r10, none in r12), so views must not be mixed between
+them. The 38 read-back checks of revision 1's views passed on r10 and on
+r12; revision 2's views were built and read back on r10 only.
 
 Outline and pins
 ----------------

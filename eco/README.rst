@@ -169,7 +169,8 @@ limits as revision 1, with the functional SDC at 868.05 ps. It proves the
 final netlist equal to ``build/nsss/1_synth.v``, and its ``[frozen]`` table
 compares the layout with ``build/nsss/6_final.odb`` for ports, logic, clock
 tree, pins, pin order and outline. The power sources are revision 1's feed
-points and must follow ``signoff/nsss.toml`` if that changes. Sign-off's
+points, and ``make power-sources`` checks that both configurations hold the
+ones that the grid stage generates. Sign-off's
 ``frozen`` figures (``cells_resized``, ``cells_added``, ``cells_moved``)
 count a resized cell that also moved twice, so the round's record is the
 count that the 4% is held to.
@@ -177,17 +178,19 @@ count that the 4% is held to.
 Status
 ------
 
-The rounds of run r10 ran on revision 1 of that run (``runs/r10_eco.rst``).
-Before them, setup at 868.05 ps missed by 18.2 ps on 12 endpoints. Round 1
-(Vt swaps, then swaps and sizing) swapped 43 cells and resized 3, and left
-2.9 ps on two endpoints, the worst on ``u_fft.product_re[28]``. Every cell on
-that path is SLVT already. Round 2, which may also buffer, swapped one more
-cell and left 3.0 ps on one endpoint, so 47 instances (0.05%) have been touched
-since revision 1. The whole sign-off of revision 2 failed on that path
-(-2.96 ps) and on the static drop, 3.05% on ``VDD`` at 1152 MHz on revision
-1's grid, which no round may change. Revision 2 is not signed off.
+Run r12 (commit f9ef1a3) made revision 1 with useful skew in its closure
+stage, and that revision already met 868.05 ps on sign-off's parasitics
+(+0.3 ps at SS by the round's own timing). Rounds 1 and 2 therefore changed
+no instance: 0 of 89,822 standard cells, SLVT 14.86%, setup +0.3 ps at SS
+and hold +5.0 ps at FF before and after each round (``runs/eco/``,
+``runs/r12_eco.rst``). Revision 2 is revision 1's layout signed off at the
+higher clock. Its whole sign-off in r12 passed setup at 868.05 ps; the
+verdict of that run is in ``runs/r12_eco.rst``.
 
-Round 1's record in ``build/nsss_eco`` holds six lines between the counts
-and the timing that the round script did not mean to write (``moved
-resized``, ``moved 0`` and the three count lines again), and ``make
-eco-records`` refuses it. The cause has not been found.
+The rounds of run r10 ran on the earlier revision 1 of that run
+(``runs/r10_eco.rst``): 47 instances in two rounds, and one FFT path left
+2.96 ps short. Round 1's record there held six stray lines because the round
+script was replaced while OpenROAD ran it; OpenROAD reads a script as it
+runs, so the round's last commands came from the new file. The records of
+r12 were made by rounds from one unchanged commit and ``make eco-records``
+accepts them.

@@ -137,3 +137,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); drc passes
      - 12,451 um2 cells, 56.5% utilization, 89,822 placed cells; VDD drop 2.07%
+   * - r12 (ECO rounds 1 and 2, revision 2)
+     - f9ef1a3
+     - revision 2 GDS; whole sign-off stopped before ir, drc, gatesim, mutants and rtl reported
+     - at 868.05 ps: +0.3 / 0 before and after both rounds (own timing); sign-off's setup passes
+     - +5.0 at FF
+     - +0.3, 0
+     -
+     - 0 (router)
+     - 0 instances changed since revision 1; VDD drop 2.14%

@@ -11,39 +11,44 @@ on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
 (revision 1) or 1152 MHz (revision 2, a timing ECO) and `axi_clk` at half of
 it.
 
-![placement by unit, run r10](runs/layout_placement.png)
+![placement by unit, run r12](runs/layout_placement.png)
 
-**Revision 1 (1105.92 MHz) is signed off**: one `make signoff` from a clean
-clone of commit 59aa206, on an empty build folder at 10 threads, gave
-`SIGNOFF PASS nsss` (run r10, `runs/r10_signoff.rst`). The project's own
-clock report still misses on two register clock pins at SS (63.8 ps against
-60 ps), so not every own check passes. **Revision 2 (1152 MHz) is not signed
-off**: in the same run two ECO rounds (47 instances, 0.05%) left one FFT path
-2.96 ps short of 868.05 ps, and the static drop on VDD rose to 3.05% with
-the higher clock on revision 1's frozen grid (`SIGNOFF FAIL nsss-eco`,
-`runs/r10_eco.rst`). Release 1.0 has therefore not been made.
+**Revision 1 (1105.92 MHz) is signed off, and every own check passes**: one
+`make signoff` from a clean clone of commit f9ef1a3, on an empty build
+folder at 10 threads, gave `SIGNOFF PASS nsss` with the lock compared (run
+r12, `runs/r12_signoff.rst`). It also meets the revision-2 period of
+868.05 ps on sign-off's parasitics by the own figures script (+0.3 ps),
+before any ECO round. **Revision 2 (1152 MHz) is not signed off yet**: on
+r12's revision 1 both ECO rounds changed no instance, and its sign-off passed
+every check that had reported (setup at 868.05 ps, hold, clocks, frozen,
+LVS, DRC, gatesim, mutants, power; VDD drop 2.14%) but failed slack and ir
+on two pending rows of r10 that no longer had a miss under them; rtl and
+goals had not reported when the session's runs stopped (`runs/r12_eco.rst`). Release 1.0 has therefore not
+been made.
 
 ## Targets and results
 
-Figures are from run r10 at commit 59aa206: sign-off's (`runs/signoff.csv`,
-`runs/r10_signoff.rst`) and the own checks'. Every figure that touches an
-SRAM rests on its typical-only view, so it is an estimate.
+Revision 1's figures are from run r12 at commit f9ef1a3: sign-off's
+(`runs/signoff.csv`, `runs/r12_signoff.rst`) and the own checks'. Revision
+2's are from run r10 at commit 59aa206, on the earlier revision 1 of that
+run (grid with M7 every 20.48 um, no useful skew). Every figure that touches
+an SRAM rests on its typical-only view, so it is an estimate.
 
-| target | specification | revision 1 (904.22 ps) | revision 2 (868.05 ps) |
+| target | specification | revision 1 (904.22 ps), r12 | revision 2 (868.05 ps), r10 |
 |---|---|---|---|
-| setup at SS, OCV, extracted | no violation | +17.6 ps | -2.96 ps on 1 endpoint, missed |
-| hold at SS, TT and FF, both modes | no violation | +4.8 ps (FF) | +4.5 ps (FF) |
+| setup at SS, OCV, extracted | no violation | +17.2 ps; +0.3 ps at 868.05 ps (own figures) | -2.96 ps on 1 endpoint, missed |
+| hold at SS, TT and FF, both modes | no violation | +5.0 ps (FF) | +4.5 ps (FF) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over |
-| clock slew, every tree pin | 60 ps at every corner (plan) | 63.8 ps at SS on 2 of 15,094 pins (open); 52.1 ps at TT | the same tree: 63.8 ps at SS (open) |
-| skew between the clocks | 30 ps (plan) | 0.4 ps SS, 2.2 ps FF | 0.1 ps SS (sign-off's arrivals) |
-| port-register skew | 30 ps | 20.3 ps | 20.7 ps |
+| clock slew, every tree pin | 60 ps at every corner (plan) | 49.8 ps at SS over 14,745 pins; 37.5 ps at TT (sign-off) | 63.8 ps at SS (r10's tree) |
+| skew between the clocks | 30 ps (plan) | 3.3 ps SS, 0.1 ps FF | 0.1 ps SS |
+| port-register skew | 30 ps | 16.8 ps | 20.7 ps |
 | throughput per occurrence | ceil(504 / 3) x 140 = 23,520 cycles | 22,923 cycles | same RTL |
-| size | about 50,000 cells, until trial synthesis | 87,140 cells at 3 lanes (90,361 placed) | 47 instances changed |
-| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 225.126 x 150.12 um core, 35,851.4 um2 die, 56.6% | same outline |
-| SLVT share | at most 25% | 15.2% | 15.24% |
-| static IR drop | under 3% per rail | 2.94% (VDD) | 3.05% (VDD), missed |
+| size | about 50,000 cells, until trial synthesis | 87,140 cells at 3 lanes (89,822 placed) | 47 instances changed |
+| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 225.126 x 150.12 um core, 35,851.4 um2 die, 56.5% | same outline |
+| SLVT share | at most 25% | 14.9% | 15.24% |
+| static IR drop | under 3% per rail | 2.07% VDD, 1.55% VSS | 3.05% (VDD), missed; 2.14% in a trial of r12's grid on that layout |
 | DRC, LVS | no error beyond a stock block's | pass | pass |
-| power on the workload (TT) | | 111.57 mW | 115.32 mW |
+| power on the workload (TT) | | 111.14 mW | 115.32 mW |
 | ECO changes | at most 4% of revision 1's cells, 3 rounds | | 47 (0.05%) in 2 rounds: 44 swaps, 3 resizes |
 
 The design is flat, so there is no timing across a hierarchy to check.
@@ -55,45 +60,42 @@ review record (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the bit-exact model and vectors, the RTL of every
 unit at full size (frozen at 58199e6), the self-checking testbench, the
 constraints of both modes, the flow from RTL to GDS with its closure stage,
-and revision 1's sign-off. In r10 every sign-off check passes (rtl, equiv,
-gatesim, mutants 26 of 30, coverage, setup and hold in both modes at every
-corner, electrical, clocks, sdc, LVS, DRC, the power grid, IR drop, both
-goals), and the own scan shift simulation, four-state reset check, SLVT
-share, figures at 868.05 ps and skew checks pass. On revision 2 the scan
-shift simulation and the frozen-layout check of the macros and supply grid
-pass (r10), and `make handoff` built both revisions' views with every
-read-back check passing.
+and revision 1's sign-off. In r12 every sign-off check passes (lock, rtl,
+equiv, gatesim, mutants 26 of 30, coverage, setup and hold in both modes at
+every corner, electrical, clocks, sdc, LVS, DRC, the power grid, IR drop,
+both goals), and so do the own checks: the feed points of both sign-off
+configurations, the clock report (slew at every tree pin at SS, TT and FF,
+inter-clock and port-register skew), the figures (SLVT share, endpoints at
+868.05 ps), the scan shift simulation through all eight chains and the
+four-state reset check.
 
 Open, each in `signoff/pending` with its figure:
 
-- The own clock report: two register clock pins in the slice of bank 5 read
-  63.8 ps at SS against the 60 ps limit of both SDCs (r10).
-- Revision 2 misses setup at 868.05 ps by 2.96 ps on `u_fft.product_re[28]`
-  after two rounds. Every cell on the path is SLVT, its launch flip-flop
-  drives seven pins, and it runs 80 um across the die. Neither swaps,
-  sizing nor buffering mended it (r10).
-- Revision 2's static drop on VDD is 3.05% (21.3 mV at the FFT's SRAM),
-  over the 3%, because the power rises with the clock and revision 1's grid,
-  which the ECO keeps, had 0.06% to spare. It needs more grid margin in
-  revision 1.
-- Round 1's record holds six stray lines, so `make eco-records` refuses it;
-  the cause is not known.
+- Revision 2 has no whole sign-off verdict and no own-check result on r12's
+  revision 1 (see above), and release 1.0 (one `make signoff` with both
+  designs passing, then `signoff run --release` on both) has not been made.
+  `signoff/pending` is empty: the rows of r10's misses were removed, since
+  r12 shows nothing failing under them (setup at 868.05 ps passes, VDD drop
+  2.14%).
+- The hand-off views of r12 were built and read back for revision 1 only
+  (38 read-back checks passed); revision 2's were last built on r10.
 
 Weaknesses found and left, with their figures in the run records and
 `doc/integration.rst`:
 
-- One FFT multiplier path (`u_fft.product_re[28]`, about 800 ps of SLVT
-  logic that runs 80 um back across the die) sets the margin at 868.05 ps.
-  It depends on the placement: a trial FFT region made it worse (r09).
-- The static drop uses 2.94% of the 3% on VDD, so little is left for the
-  top's grid if the chip counts its 3% from the top's supply.
+- The mutation draw leaves 4 of 30 mutants alive (26 pass the bar of the
+  lock), and 4 of the control draw; sign-off lists them, and none has a
+  better test yet.
+- The closure stage's useful skew delays 15 registers by one BUFx2 each; the
+  ECO must keep them, since the tree is frozen there.
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
   after the pin at SS (r07), and neither mode times it.
 - The hand-off Liberty models carry no OCV derate or uncertainty and cover
   functional mode only; the LEF abstract's obstructions cover the pin
   layers whole.
-- `signoff run` in a clone outside the workspace reports the lock check as
-  not applicable; `signoff lock` in the project passes.
+- The tree stage's placement estimate of clock slew is optimistic against
+  the routed layout (r10: 50 against 63.8 ps); the closure stage's repair on
+  the extracted layout is what holds the limit.
 
 ## Using the repository
 
@@ -103,13 +105,14 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and their failing self-test, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and their failing self-test, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS at 10 threads, `signoff run --record`, the own checks, ECO rounds 1 and 2, the sign-off of revision 2 and its own checks |
 | `make bench`, `bench-lanes`, `xcheck` | the bench runs in Verilator, the bench at 3 and 5 lanes, the four-state reset check in Icarus |
 | `make place`, `cts`, `route`, `closure`, `finish` | flow stages into `build/nsss/` |
 | `make eco1`, `eco2`, `eco3`, `eco-signoff` | revision 2: ECO rounds on revision 1's layout into `build/nsss_eco/`, and its sign-off |
 | `make eco-frozen`, `eco-records` | macros and supply grid of each round against revision 1, and the record of each round |
 | `make clock_report`, `figures`, `scan_sim`, `hold_report`, `pictures` | own checks and reports of the final layout |
+| `make power-sources`, `power-sources-write` | check that both sign-off configurations hold the feed points that the grid stage generates, or copy them in |
 | `make handoff` | GDS, LEF, Liberty (SS, FF), netlists, SPEF and standalone SDC of both revisions, each read back by a tool |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
