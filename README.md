@@ -83,9 +83,11 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses found and left, with their figures in the run records and
 `doc/integration.rst`:
 
-- The mutation draw leaves 4 of 30 mutants alive (26 pass the bar of the
-  lock), and 4 of the control draw; sign-off lists them, and none has a
-  better test yet.
+- The mutation draw leaves 3 of 30 mutants alive (27 caught, bar 26) and
+  4 of 20 in the control draw, with the bench that `runs/r14_mutants.rst`
+  adds a restart check to. None of the seven changes a port in any bench
+  run, and one only delays the end of a run by 3 cycles, which the
+  interface leaves free. That record gives the reason for each.
 - The closure stage's useful skew delays 15 registers by one BUFx2 each; the
   ECO must keep them, since the tree is frozen there.
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
