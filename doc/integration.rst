@@ -11,21 +11,25 @@ provide around the block.
 
 Figures that depend on a layout carry the run that measured them. Run r12
 made revision 1 from commit f9ef1a3 with the present power grid and clock
-tree, and its figures are marked r12. Run r10 made both revisions from
-commit 59aa206 (the round script of 00c024e for the second ECO round), with
-an earlier grid (M7 straps every 20.48 um) and tree; the outline, pins and
-macros are the same, and figures marked r10 come from that layout. Revision 2
-has not been made on r12's revision 1 yet, and the hand-off views were last
-built and read back on r10. A few figures were measured only on run r07, an
-earlier layout of revision 1 with the same outline and pins, and say so.
+tree, and its figures are marked r12. Run r13 rebuilt both revisions from
+commit e58e4a6, whose flow is that of f9ef1a3, and its layout of revision 1
+is byte for byte r12's, so figures marked r12 hold for r13 as well. Both
+revisions' hand-off views were built and read back on r13. Run r10 made both
+revisions from commit 59aa206 with an earlier grid (M7 straps every
+20.48 um) and tree. The outline, pins and macros are the same, and figures
+marked r10 come from that layout. A few figures were measured only on run
+r07, an earlier layout of revision 1 with the same outline and pins, and say
+so.
 
 Revisions
 ---------
 
 The two revisions have the same function, outline, pins, macros, power grid
 and clock trees. Revision 2 is a timing ECO of the routed revision 1. In r12
-revision 1 already met 868.05 ps, and both rounds changed no instance; in
-r10 they swapped 44 cells from LVT to SLVT and resized 3 hold buffers.
+and r13 revision 1 already met 868.05 ps, and both rounds changed no
+instance, so the two revisions have the same netlist and layout and differ
+in their constraints. In r10 the rounds swapped 44 cells from LVT to SLVT
+and resized 3 hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +50,8 @@ r10 they swapped 44 cells from LVT to SLVT and resized 3 hold buffers.
      - ``build/nsss/handoff/``
      - ``build/nsss_eco/handoff/``
    * - sign-off
-     - SIGNOFF PASS (r12; also r10)
-     - not signed off: not yet made on r12's revision 1; on r10's, setup
-       missed by 2.96 ps on one path and the drop on ``VDD`` was 3.05%
+     - SIGNOFF PASS (r13 and r12; also r10)
+     - SIGNOFF PASS (r13)
 
 The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
 868.05 ps so that it is never slower.
@@ -78,9 +81,9 @@ The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
 
 The views of one revision belong together. The functional SDCs of the two
 revisions differ in the period, and their netlists in whatever the rounds
-changed (47 cells in r10, none in r12), so views must not be mixed between
-them. The 38 read-back checks of revision 1's views passed on r10 and on
-r12; revision 2's views were built and read back on r10 only.
+changed (47 cells in r10, none in r12 and r13), so views must not be mixed
+between them. The 38 read-back checks of each revision's views passed on
+r13.
 
 Outline and pins
 ----------------
@@ -317,10 +320,9 @@ Sign-off found these with ideal supplies at the feed points and 111.1 mW on
 the workload at TT (r12). The SRAM views put 3.7 mW into each FFT SRAM of
 14.6 x 6 um, which is where the drop peaks; the M5 and M6 straps over those
 two SRAMs run at 1.08 um for that reason. Revision 2 keeps this grid and
-draws more power at 1152 MHz: on r10's layout (115.3 mW), this grid read
-2.14% in a trial that rebuilt it there and repeated sign-off's drop script
-(``runs/r11_grid_tree_closure.rst``). Revision 2 has not yet been signed off
-on r12's revision 1, so its own figure is open.
+draws 114.9 mW on the workload at 1152 MHz, which gives 15.0 mV (2.14%) on
+``VDD`` at the same SRAM and 11.2 mV (1.60%) on ``VSS`` (sign-off, r13). It
+leaves the top 0.86% (6.0 mV) of ``VDD`` drop.
 
 Scan
 ----
@@ -337,7 +339,7 @@ and revision 2 keeps it.
 
    * - chain
      - clock
-     - length (r10)
+     - length (r13)
      - at ``scan_out``
    * - 0 to 6
      - ``core_clk``
@@ -348,8 +350,8 @@ and revision 2 keeps it.
      - 509
      - inverted
 
-The scan shift simulation through all eight chains of the r10 netlist
-passed with these polarities. Within each chain the flip-flops of one
+The scan shift simulation through all eight chains of both revisions' r13
+netlists passed with these polarities. Within each chain the flip-flops of one
 clock-gate domain follow one another, so a chain changes between a gated
 subtree and the free tree only a few times.
 
@@ -391,11 +393,10 @@ has no antenna rules.
 
 Still open:
 
-* Revision 2 has not been made and signed off on r12's revision 1. On
-  r10's revision 1 it missed setup at 868.05 ps by 2.96 ps on one FFT path
-  after two ECO rounds, and its static drop on ``VDD`` was 3.05%; r12's
-  revision 1 has the present grid and useful skew on the worst FFT and lane
-  registers for that reason.
+* Release 1.0 is not made. ``signoff run --release`` of r13 failed the
+  rtl check, which at a release also compares an optimised reading of the
+  RTL and could not pair 16 registers that synthesis merges with a twin
+  (``runs/r13_release.rst``).
 * The delay of ``scan_en`` is not timed in any mode.
 * The hand-off views are built by ``make handoff`` into the build folder
   and are not kept in the repository.

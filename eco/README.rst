@@ -184,8 +184,10 @@ stage, and that revision already met 868.05 ps on sign-off's parasitics
 no instance: 0 of 89,822 standard cells, SLVT 14.86%, setup +0.3 ps at SS
 and hold +5.0 ps at FF before and after each round (``runs/eco/``,
 ``runs/r12_eco.rst``). Revision 2 is revision 1's layout signed off at the
-higher clock. Its whole sign-off in r12 passed setup at 868.05 ps; the
-verdict of that run is in ``runs/r12_eco.rst``.
+higher clock. Run r13 (commit e58e4a6) repeated r12 exactly, with the same
+round records, and gave ``SIGNOFF PASS nsss-eco`` with every own check of
+revision 2 passing, the frozen-layout check of each round included
+(``runs/r13_release.rst``).
 
 The rounds of run r10 ran on the earlier revision 1 of that run
 (``runs/r10_eco.rst``): 47 instances in two rounds, and one FFT path left

@@ -146,3 +146,12 @@ clock tree use ideal clocks, so they are estimates.
      -
      - 0 (router)
      - 0 instances changed since revision 1; VDD drop 2.14%
+   * - r13 (one clean make signoff of both revisions, hand-off, release attempt; repeats r12 exactly)
+     - e58e4a6
+     - GDS of both revisions, whole sign-off of each: SIGNOFF PASS nsss and nsss-eco, every own check passing
+     - +17.2 / 0 (extracted, sign-off); revision 2 +0.33 / 0 at 868.05 ps
+     - +5.0 at FF, both modes, both revisions
+     - +0.3, 0 (extracted, own figures)
+     - 0
+     - 0 (router); drc passes
+     - 89,822 placed cells, 0 changed by the ECO; VDD drop 2.07% (revision 1), 2.14% (revision 2)
