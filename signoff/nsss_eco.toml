@@ -53,6 +53,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched after global placement"
 
+# Synthesis merges each of these with a register of equal value (the sign
+# copies above a product's width, the RE word's repeated sign bits and the
+# energy unit's delayed group end) and recodes the ramp counter with it. The
+# optimised reading of the RTL that a release adds keeps the other twin, so
+# what they feed rests on random cycles.
+[[retimed]]
+registers = ["u_fft.d*_w*_high[21]", "u_input.x*_high[22]", "u_energy.high_low[20]", "re_wr_data[13]", "re_wr_data[14]", "re_wr_data[30]", "re_wr_data[31]", "u_energy.word_last", "u_energy.ramp[*]"]
+reason = "synthesis merges each with a register of equal value, and the ramp counter is recoded with it"
+
 # Each reset enters a synchronizer of two stages, and the third flip-flop is
 # the domain's reset register
 [[crossing]]

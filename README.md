@@ -13,43 +13,44 @@ it.
 
 ![placement by unit, run r12](runs/layout_placement.png)
 
-**Revision 1 (1105.92 MHz) is signed off, and every own check passes**: one
-`make signoff` from a clean clone of commit f9ef1a3, on an empty build
-folder at 10 threads, gave `SIGNOFF PASS nsss` with the lock compared (run
-r12, `runs/r12_signoff.rst`). It also meets the revision-2 period of
-868.05 ps on sign-off's parasitics by the own figures script (+0.3 ps),
-before any ECO round. **Revision 2 (1152 MHz) is not signed off yet**: on
-r12's revision 1 both ECO rounds changed no instance, and its sign-off passed
-every check that had reported (setup at 868.05 ps, hold, clocks, frozen,
-LVS, DRC, gatesim, mutants, power; VDD drop 2.14%) but failed slack and ir
-on two pending rows of r10 that no longer had a miss under them; rtl and
-goals had not reported when the session's runs stopped (`runs/r12_eco.rst`). Release 1.0 has therefore not
-been made.
+**Both revisions are signed off, with every own check passing**: one `make
+signoff` from a clean clone of commit e58e4a6, on an empty build folder at
+10 threads, gave `SIGNOFF PASS nsss` (revision 1, 1105.92 MHz) and
+`SIGNOFF PASS nsss-eco` (revision 2, 1152 MHz), with the lock compared (run
+r13, `runs/r13_release.rst`). Revision 1 meets 868.05 ps already, so both
+ECO rounds changed no instance and revision 2 is revision 1's layout signed
+off at the higher clock. `make handoff` built and read back the views of
+both revisions on r13. **Release 1.0 is not made**: `signoff run --release`
+on r13 failed its rtl check for both designs, since at a release it also
+compares an optimised reading of the RTL, in which 16 registers that
+synthesis merges with a twin find no partner. Both configurations now list
+them as `[[retimed]]`, with which a release run of `nsss` on r13's layout
+passed, but the release needs one `make signoff` and both release runs at
+one commit.
 
 ## Targets and results
 
-Revision 1's figures are from run r12 at commit f9ef1a3: sign-off's
-(`runs/signoff.csv`, `runs/r12_signoff.rst`) and the own checks'. Revision
-2's are from run r10 at commit 59aa206, on the earlier revision 1 of that
-run (grid with M7 every 20.48 um, no useful skew). Every figure that touches
-an SRAM rests on its typical-only view, so it is an estimate.
+Both revisions' figures are from run r13 at commit e58e4a6: sign-off's
+(`runs/signoff.csv`, `runs/r13_release.rst`) and the own checks'. r13's
+layout of revision 1 is byte for byte that of r12 (f9ef1a3). Every figure
+that touches an SRAM rests on its typical-only view, so it is an estimate.
 
-| target | specification | revision 1 (904.22 ps), r12 | revision 2 (868.05 ps), r10 |
+| target | specification | revision 1 (904.22 ps), r13 | revision 2 (868.05 ps), r13 |
 |---|---|---|---|
-| setup at SS, OCV, extracted | no violation | +17.2 ps; +0.3 ps at 868.05 ps (own figures) | -2.96 ps on 1 endpoint, missed; r12: passes (sign-off, no verdict) |
-| hold at SS, TT and FF, both modes | no violation | +5.0 ps (FF) | +4.5 ps (FF) |
+| setup at SS, OCV, extracted | no violation | +17.2 ps | +0.33 ps |
+| hold at SS, TT and FF, both modes | no violation | +5.0 ps (FF) | +5.0 ps (FF) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over |
-| clock slew, every tree pin | 60 ps at every corner (plan) | 49.8 ps at SS over 14,745 pins; 37.5 ps at TT (sign-off) | 63.8 ps at SS (r10's tree) |
-| skew between the clocks | 30 ps (plan) | 3.3 ps SS, 0.1 ps FF | 0.1 ps SS |
-| port-register skew | 30 ps | 16.8 ps | 20.7 ps |
-| throughput per occurrence | ceil(504 / 3) x 140 = 23,520 cycles | 22,923 cycles | same RTL |
-| size | about 50,000 cells, until trial synthesis | 87,140 cells at 3 lanes (89,822 placed) | 47 instances changed |
-| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 225.126 x 150.12 um core, 35,851.4 um2 die, 56.5% | same outline |
-| SLVT share | at most 25% | 14.9% | 15.24% |
-| static IR drop | under 3% per rail | 2.07% VDD, 1.55% VSS | 3.05% (VDD), missed; r12: 2.14% |
+| clock slew, every tree pin | 60 ps at every corner (plan) | 49.8 ps at SS over 14,745 pins; 37.5 ps at TT (sign-off) | same tree: 49.8 ps at SS |
+| skew between the clocks | 30 ps (plan) | 3.3 ps SS, 0.1 ps FF | 3.3 ps SS, 0.1 ps FF |
+| port-register skew | 30 ps | 16.8 ps | 16.8 ps |
+| throughput per occurrence | ceil(504 / 3) x 140 = 23,520 cycles | 22,923 cycles | 22,923 cycles |
+| size | about 50,000 cells, until trial synthesis | 87,140 cells at 3 lanes (89,822 placed) | same cells |
+| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 225.126 x 150.12 um core, 35,851.4 um2 die, 56.5% | same outline, pins, macros and grid |
+| SLVT share | at most 25% | 14.9% | 14.9% |
+| static IR drop | under 3% per rail | 2.07% VDD, 1.55% VSS | 2.14% VDD, 1.60% VSS |
 | DRC, LVS | no error beyond a stock block's | pass | pass |
-| power on the workload (TT) | | 111.14 mW | 115.32 mW |
-| ECO changes | at most 4% of revision 1's cells, 3 rounds | | 47 (0.05%) in 2 rounds: 44 swaps, 3 resizes |
+| power on the workload (TT) | | 111.14 mW | 114.87 mW |
+| ECO changes | at most 4% of revision 1's cells, 3 rounds | | 0 in 2 rounds |
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -60,25 +61,30 @@ review record (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the bit-exact model and vectors, the RTL of every
 unit at full size (frozen at 58199e6), the self-checking testbench, the
 constraints of both modes, the flow from RTL to GDS with its closure stage,
-and revision 1's sign-off. In r12 every sign-off check passes (lock, rtl,
-equiv, gatesim, mutants 26 of 30, coverage, setup and hold in both modes at
-every corner, electrical, clocks, sdc, LVS, DRC, the power grid, IR drop,
-both goals), and so do the own checks: the feed points of both sign-off
-configurations, the clock report (slew at every tree pin at SS, TT and FF,
-inter-clock and port-register skew), the figures (SLVT share, endpoints at
-868.05 ps), the scan shift simulation through all eight chains and the
-four-state reset check.
+the ECO rounds and their records (`runs/eco/`), and the sign-off of both
+revisions. In r13 every sign-off check passes for both (lock, rtl, equiv,
+gatesim, mutants 26 of 30, coverage, setup and hold in both modes at every
+corner, electrical, clocks, sdc, LVS, DRC, the power grid, IR drop, the
+goals, and for revision 2 the frozen check), and so do the own checks of
+both: the feed points, the clock report (slew at every tree pin at SS, TT
+and FF, inter-clock and port-register skew), the figures (SLVT share,
+endpoints at 868.05 ps), the scan shift simulation through all eight
+chains, the four-state reset check and, for each ECO round, the macros and
+supply grid against revision 1. The hand-off views of both revisions were
+built on r13 and pass their 38 read-back checks each.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- Revision 2 has no whole sign-off verdict and no own-check result on r12's
-  revision 1 (see above), and release 1.0 (one `make signoff` with both
-  designs passing, then `signoff run --release` on both) has not been made.
-  `signoff/pending` is empty: the rows of r10's misses were removed, since
-  r12 shows nothing failing under them (setup at 868.05 ps passes, VDD drop
-  2.14%).
-- The hand-off views of r12 were built and read back for revision 1 only
-  (38 read-back checks passed); revision 2's were last built on r10.
+- Release 1.0. `signoff run --release` on r13 (e58e4a6) gave `SIGNOFF FAIL`
+  on rtl alone for `nsss` and `nsss-eco` (`runs/r13_release.rst`). The
+  `[[retimed]]` entry that the check's help names for merged registers is
+  now in both configurations. A trial release of `nsss` with it, on r13's
+  layout, passed (29 checks), and it leaves 155 points behind those
+  registers unproved by the rtl check, which the record lists. What
+  remains is one `make signoff` of the present commit followed by
+  `signoff run --release` on both designs.
+  `signoff/pending` is empty, because no row can hold a check that fails
+  only at a release.
 
 Weaknesses found and left, with their figures in the run records and
 `doc/integration.rst`:
@@ -117,6 +123,12 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make power-sources`, `power-sources-write` | check that both sign-off configurations hold the feed points that the grid stage generates, or copy them in |
 | `make handoff` | GDS, LEF, Liberty (SS, FF), netlists, SPEF and standalone SDC of both revisions, each read back by a tool |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
+
+A release runs the release bars on both designs after `make signoff`, each
+into its own folder:
+
+    signoff run signoff/nsss.toml --release --out build/signoff/nsss-release
+    signoff run signoff/nsss_eco.toml -D build=build/nsss_eco --release --out build/signoff/nsss_eco-release
 
 `.ci/run` installs what it needs and calls `make ci`. Runs and their records
 are in `runs/`, the ECO's notes and round records in `eco/` and
