@@ -91,9 +91,13 @@ Weaknesses found and left, with their figures in the run records and
 
 - The mutation draw leaves 3 of 30 mutants alive (27 caught, bar 26) and
   4 of 20 in the control draw, with the bench that `runs/r14_mutants.rst`
-  adds a restart check to. None of the seven changes a port in any bench
-  run, and one only delays the end of a run by 3 cycles, which the
+  adds a restart check to. Six of the seven change no port in any bench
+  run, and the seventh only delays the end of a run by 3 cycles, which the
   interface leaves free. That record gives the reason for each.
+- The rtl check leaves 1,015 of 36,038 points, mostly in the lanes'
+  multipliers, to random cycles instead of a proof (r13). With the
+  `[[retimed]]` entry, 155 points behind the merged registers were never
+  changed by those cycles in the trial release.
 - The closure stage's useful skew delays 15 registers by one BUFx2 each; the
   ECO must keep them, since the tree is frozen there.
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
