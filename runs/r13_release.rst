@@ -128,7 +128,18 @@ recoded. A trial in a clone of e58e4a6 with that one entry added to
          note: not a full proof: 1200 of 35974 compare points rest on 20000 random cycles
    SIGNOFF PASS nsss: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The entry is now in both configurations. Release 1.0 stays unmade, since it
+The same trial of ``signoff/nsss_eco.toml`` passed rtl (7 of 7, 1,015
+points on random cycles, none behind the entry left unchanged) and every
+other check but record, which failed only because that clone's
+``runs/signoff.csv`` predates the nsss-eco rows that r13 recorded::
+
+   PASS  rtl          7 of 7 items passed, 2286 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for nsss-eco: run once with --record, and commit it
+   SIGNOFF FAIL nsss-eco (not signed off): 29 passed; failed: record
+
+The entry is now in both configurations, and the committed
+``runs/signoff.csv`` holds both designs' rows. Release 1.0 stays unmade, since it
 needs one ``make signoff`` and both release runs at the same commit. Note
 that the 155 points behind the entry that the random cycles never changed
 are the RE word's sign copies and the SRAM write bits they drive, and the

@@ -24,9 +24,9 @@ both revisions on r13. **Release 1.0 is not made**: `signoff run --release`
 on r13 failed its rtl check for both designs, since at a release it also
 compares an optimised reading of the RTL, in which 16 registers that
 synthesis merges with a twin find no partner. Both configurations now list
-them as `[[retimed]]`, with which a release run of `nsss` on r13's layout
-passed, but the release needs one `make signoff` and both release runs at
-one commit.
+them as `[[retimed]]`, with which trial release runs on r13's layout passed
+rtl for both designs, but the release needs one `make signoff` and both
+release runs at one commit.
 
 ## Targets and results
 
@@ -78,9 +78,12 @@ Open:
 - Release 1.0. `signoff run --release` on r13 (e58e4a6) gave `SIGNOFF FAIL`
   on rtl alone for `nsss` and `nsss-eco` (`runs/r13_release.rst`). The
   `[[retimed]]` entry that the check's help names for merged registers is
-  now in both configurations. A trial release of `nsss` with it, on r13's
-  layout, passed (29 checks), and it leaves 155 points behind those
-  registers unproved by the rtl check, which the record lists. What
+  now in both configurations. Trial releases with it, on r13's layout,
+  passed rtl for both designs: `nsss` gave `SIGNOFF PASS` (29 checks), and
+  `nsss-eco` failed only record, because the trial clone's
+  `runs/signoff.csv` had no nsss-eco rows yet (the committed one has them).
+  The entry leaves 155 points behind those registers unproved by the rtl
+  check of `nsss`, which the record lists. What
   remains is one `make signoff` of the present commit followed by
   `signoff run --release` on both designs.
   `signoff/pending` is empty, because no row can hold a check that fails
