@@ -371,9 +371,9 @@ subtree and the free tree only a few times.
 Shift runs at 100 MHz, with both clock pins driven by one tester clock, and
 ``scan_in`` and ``scan_out`` have 40% of the period each way. Both SDCs hold
 ``scan_en`` and ``scan_mode`` constant, so their own delay is not timed in
-either mode. In a session like the one under "Clocks", ``scan_en`` reached its
-last SE pin 1,694.7 ps after the pin at SS, through 28 buffers in series
-(r07). The tester must therefore change ``scan_en`` at least that long, plus
+either mode. Measured with the wire delays of r07's layout at SS,
+``scan_en`` reached its last SE pin 1,694.7 ps after the pin, through 28
+buffers in series. The tester must therefore change ``scan_en`` at least that long, plus
 the setup time of SE, before the next clock edge. Capture (``scan_mode`` 1,
 ``scan_en`` 0) has no SDC mode of its own, and its register paths are those
 of func mode.
