@@ -371,7 +371,7 @@ subtree and the free tree only a few times.
 Shift runs at 100 MHz, with both clock pins driven by one tester clock, and
 ``scan_in`` and ``scan_out`` have 40% of the period each way. Both SDCs hold
 ``scan_en`` and ``scan_mode`` constant, so their own delay is not timed in
-either mode. Measured with the wire delays of r07's layout at SS,
+either mode. On the layout of r07 at SS,
 ``scan_en`` reached its last SE pin 1,694.7 ps after the pin, through 28
 buffers in series. The tester must therefore change ``scan_en`` at least that long, plus
 the setup time of SE, before the next clock edge. Capture (``scan_mode`` 1,
