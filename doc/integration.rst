@@ -265,6 +265,15 @@ its pin, every output comes from a flip-flop, and each port has its own
 buffer at the pin (sign-off, r10). A top that drives or loads the pins
 otherwise must time them again with the hand-off views.
 
+The Liberty models come from OpenSTA's ``write_timing_model``, run on the
+routed netlist, the SPEF of one corner and the functional SDC without its
+port drivers. They hold no on-chip variation and no clock uncertainty.
+The command leaves derates out of its arcs. A model of revision 1 at SS
+written with the sign-off derates set was byte for byte the model written
+without them (tried on r13's layout). The top must therefore derate the
+block's arcs itself, by the 5% that the block's sign-off uses. No port's
+path passes through an SRAM.
+
 Power
 -----
 

@@ -106,8 +106,10 @@ Weaknesses found and left, with their figures in the run records and
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
   after the pin at SS (r07), and neither mode times it.
 - The hand-off Liberty models carry no OCV derate or uncertainty and cover
-  functional mode only; the LEF abstract's obstructions cover the pin
-  layers whole.
+  functional mode only. OpenSTA's `write_timing_model` leaves derates out
+  of its arcs (a model written with the sign-off derates set was byte for
+  byte the same, on r13), so the top must derate them. The LEF abstract's
+  obstructions cover the pin layers whole.
 - The tree stage's placement estimate of clock slew is optimistic against
   the routed layout (r10: 50 against 63.8 ps); the closure stage's repair on
   the extracted layout is what holds the limit.
