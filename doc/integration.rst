@@ -13,8 +13,9 @@ Figures that depend on a layout carry the run that measured them. Run r12
 made revision 1 from commit f9ef1a3 with the present power grid and clock
 tree, and its figures are marked r12. Run r13 rebuilt both revisions from
 commit e58e4a6, whose flow is that of f9ef1a3, and its layout of revision 1
-is byte for byte r12's, so figures marked r12 hold for r13 as well. Both
-revisions' hand-off views were built and read back on r13. Run r10 made both
+is byte for byte r12's, so figures marked r12 hold for r13 as well. Run
+r15 made release 1.0 from commit f6805a2 and repeated r13 exactly, and both
+revisions' hand-off views were built and read back on r15. Run r10 made both
 revisions from commit 59aa206 with an earlier grid (M7 straps every
 20.48 um) and tree. The outline, pins and macros are the same, and figures
 marked r10 come from that layout. A few figures were measured only on run
@@ -25,8 +26,8 @@ Revisions
 ---------
 
 The two revisions have the same function, outline, pins, macros, power grid
-and clock trees. Revision 2 is a timing ECO of the routed revision 1. In r12
-and r13 revision 1 already met 868.05 ps, and both rounds changed no
+and clock trees. Revision 2 is a timing ECO of the routed revision 1. In r12,
+r13 and r15 revision 1 already met 868.05 ps, and both rounds changed no
 instance, so the two revisions have the same netlist and layout and differ
 in their constraints. In r10 the rounds swapped 44 cells from LVT to SLVT
 and resized 3 hold buffers.
@@ -50,8 +51,8 @@ and resized 3 hold buffers.
      - ``build/nsss/handoff/``
      - ``build/nsss_eco/handoff/``
    * - sign-off
-     - SIGNOFF PASS (r13 and r12; also r10)
-     - SIGNOFF PASS (r13)
+     - SIGNOFF PASS in r15, r13, r12 and r10, release 1.0 in r15
+     - SIGNOFF PASS in r15 and r13, release 1.0 in r15
 
 The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
 868.05 ps so that it is never slower.
@@ -81,9 +82,9 @@ The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
 
 The views of one revision belong together. The functional SDCs of the two
 revisions differ in the period, and their netlists in whatever the rounds
-changed (47 cells in r10, none in r12 and r13), so views must not be mixed
+changed (47 cells in r10, none in r12, r13 and r15), so views must not be mixed
 between them. The 38 read-back checks of each revision's views passed on
-r13.
+r13 and on r15.
 
 Outline and pins
 ----------------
@@ -402,10 +403,6 @@ has no antenna rules.
 
 Still open:
 
-* Release 1.0 is not made. ``signoff run --release`` of r13 failed the
-  rtl check, which at a release also compares an optimised reading of the
-  RTL and could not pair 16 registers that synthesis merges with a twin
-  (``runs/r13_release.rst``).
 * The delay of ``scan_en`` is not timed in any mode.
 * The hand-off views are built by ``make handoff`` into the build folder
   and are not kept in the repository.

@@ -187,7 +187,9 @@ and hold +5.0 ps at FF before and after each round (``runs/eco/``,
 higher clock. Run r13 (commit e58e4a6) repeated r12 exactly, with the same
 round records, and gave ``SIGNOFF PASS nsss-eco`` with every own check of
 revision 2 passing, the frozen-layout check of each round included
-(``runs/r13_release.rst``).
+(``runs/r13_release.rst``). Run r15 (commit f6805a2) repeated r13 in the
+same way, and revision 2 also passed its release run there
+(``runs/r15_release.rst``).
 
 The rounds of run r10 ran on the earlier revision 1 of that run
 (``runs/r10_eco.rst``): 47 instances in two rounds, and one FFT path left

@@ -155,3 +155,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); drc passes
      - 89,822 placed cells, 0 changed by the ECO; VDD drop 2.07% (revision 1), 2.14% (revision 2)
+   * - r15 (release 1.0: one clean make signoff of both revisions, release runs, hand-off; repeats r13 exactly)
+     - f6805a2
+     - GDS of both revisions, whole sign-off and release run of each: SIGNOFF PASS nsss and nsss-eco, every own check passing
+     - +17.2 / 0 (extracted, sign-off); revision 2 +0.33 / 0 at 868.05 ps
+     - +5.0 at FF, both modes, both revisions
+     - +0.3, 0 (extracted, own figures)
+     - 0
+     - 0 (router); drc passes
+     - 89,822 placed cells, 0 changed by the ECO; VDD drop 2.07% (revision 1), 2.14% (revision 2)

@@ -13,29 +13,26 @@ it.
 
 ![placement by unit, run r12](runs/layout_placement.png)
 
-**Both revisions are signed off, with every own check passing**: one `make
-signoff` from a clean clone of commit e58e4a6, on an empty build folder at
-10 threads, gave `SIGNOFF PASS nsss` (revision 1, 1105.92 MHz) and
-`SIGNOFF PASS nsss-eco` (revision 2, 1152 MHz), with the lock compared (run
-r13, `runs/r13_release.rst`). Revision 1 meets 868.05 ps already, so both
-ECO rounds changed no instance and revision 2 is revision 1's layout signed
-off at the higher clock. `make handoff` built and read back the views of
-both revisions on r13. **Release 1.0 is not made**: `signoff run --release`
-on r13 failed its rtl check for both designs, since at a release it also
-compares an optimised reading of the RTL, in which 16 registers that
-synthesis merges with a twin find no partner. Both configurations now list
-them as `[[retimed]]`, with which trial release runs on r13's layout passed
-rtl for both designs, but the release needs one `make signoff` and both
-release runs at one commit.
+**Release 1.0 is signed off at commit f6805a2** (run r15,
+`runs/r15_release.rst`). One `make signoff` from a clean clone of that
+commit, on an empty build folder at 10 threads, gave `SIGNOFF PASS nsss`
+(revision 1, 1105.92 MHz) and `SIGNOFF PASS nsss-eco` (revision 2,
+1152 MHz) with the lock compared, and every own check passed for both.
+`signoff run --release` then gave `SIGNOFF PASS` for both designs on the
+same build. Revision 1 meets 868.05 ps already, so both ECO rounds changed
+no instance and revision 2 is revision 1's layout signed off at the higher
+clock. `make handoff` built and read back the views of both revisions on
+r15.
 
 ## Targets and results
 
-Both revisions' figures are from run r13 at commit e58e4a6: sign-off's
-(`runs/signoff.csv`, `runs/r13_release.rst`) and the own checks'. r13's
-layout of revision 1 is byte for byte that of r12 (f9ef1a3). Every figure
+Both revisions' figures are from run r15 at commit f6805a2: sign-off's
+(`runs/signoff.csv`, `runs/r15_release.rst`) and the own checks'. r15's
+layout of revision 1 is byte for byte that of r13 (e58e4a6) and r12
+(f9ef1a3), and every figure below is the same in all three. Every figure
 that touches an SRAM rests on its typical-only view, so it is an estimate.
 
-| target | specification | revision 1 (904.22 ps), r13 | revision 2 (868.05 ps), r13 |
+| target | specification | revision 1 (904.22 ps), r15 | revision 2 (868.05 ps), r15 |
 |---|---|---|---|
 | setup at SS, OCV, extracted | no violation | +17.2 ps | +0.33 ps |
 | hold at SS, TT and FF, both modes | no violation | +5.0 ps (FF) | +5.0 ps (FF) |
@@ -62,32 +59,19 @@ review record (`doc/design_review.rst`), the integration notes
 unit at full size (frozen at 58199e6), the self-checking testbench, the
 constraints of both modes, the flow from RTL to GDS with its closure stage,
 the ECO rounds and their records (`runs/eco/`), and the sign-off of both
-revisions. In r13 every sign-off check passes for both (lock, rtl, equiv,
-gatesim, mutants 26 of 30, coverage, setup and hold in both modes at every
-corner, electrical, clocks, sdc, LVS, DRC, the power grid, IR drop, the
-goals, and for revision 2 the frozen check), and so do the own checks of
-both: the feed points, the clock report (slew at every tree pin at SS, TT
-and FF, inter-clock and port-register skew), the figures (SLVT share,
-endpoints at 868.05 ps), the scan shift simulation through all eight
-chains, the four-state reset check and, for each ECO round, the macros and
-supply grid against revision 1. The hand-off views of both revisions were
-built on r13 and pass their 38 read-back checks each.
+revisions and release 1.0. In r15 every sign-off check passes for both
+(lock, rtl, equiv, gatesim, mutants 27 of 30, coverage, setup and hold in
+both modes at every corner, electrical, clocks, sdc, LVS, DRC, the power
+grid, IR drop, the goals, and for revision 2 the frozen check), at the
+release too, and so do the own checks of both: the feed points, the clock
+report (slew at every tree pin at SS, TT and FF, inter-clock and
+port-register skew), the figures (SLVT share, endpoints at 868.05 ps), the
+scan shift simulation through all eight chains, the four-state reset check
+and, for each ECO round, the macros and supply grid against revision 1. The
+hand-off views of both revisions were built on r15 and pass their 38
+read-back checks each.
 
-Open:
-
-- Release 1.0. `signoff run --release` on r13 (e58e4a6) gave `SIGNOFF FAIL`
-  on rtl alone for `nsss` and `nsss-eco` (`runs/r13_release.rst`). The
-  `[[retimed]]` entry that the check's help names for merged registers is
-  now in both configurations. Trial releases with it, on r13's layout,
-  passed rtl for both designs: `nsss` gave `SIGNOFF PASS` (29 checks), and
-  `nsss-eco` failed only record, because the trial clone's
-  `runs/signoff.csv` had no nsss-eco rows yet (the committed one has them).
-  The entry leaves 155 points behind those registers unproved by the rtl
-  check of `nsss`, which the record lists. What
-  remains is one `make signoff` of the present commit followed by
-  `signoff run --release` on both designs.
-  `signoff/pending` is empty, because no row can hold a check that fails
-  only at a release.
+Open: no target is missed and `signoff/pending` is empty.
 
 Weaknesses found and left, with their figures in the run records and
 `doc/integration.rst`:
@@ -98,9 +82,13 @@ Weaknesses found and left, with their figures in the run records and
   run, and the seventh only delays the end of a run by 3 cycles, which the
   interface leaves free. That record gives the reason for each.
 - The rtl check leaves 1,015 of 36,038 points, mostly in the lanes'
-  multipliers, to random cycles instead of a proof (r13). With the
-  `[[retimed]]` entry, 155 points behind the merged registers were never
-  changed by those cycles in the trial release.
+  multipliers, to random cycles instead of a proof (r15). At the release it
+  also reads the RTL through Yosys's `opt -full`, which keeps the twin of
+  16 registers that our synthesis merges, and both configurations list
+  these as `[[retimed]]`. In each release run 155 points behind
+  them (the RE word's repeated sign bits and the SRAM write bits that they
+  drive) were never changed by the random cycles. The ordinary rtl check
+  of r15, which pairs every register, proved those points.
 - The closure stage's useful skew delays 15 registers by one BUFx2 each; the
   ECO must keep them, since the tree is frozen there.
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
