@@ -5,15 +5,16 @@ r15: release 1.0
 beside the project, with an empty build folder. The commit adds the
 ``[[retimed]]`` entry to both sign-off configurations and otherwise differs
 from r13's e58e4a6 only in the bench's restart trial (``runs/r14_mutants.rst``)
-and in documents. After the make, ``signoff run --release`` ran on both
-designs in the same clone (4 threads each), and ``make handoff-rev1`` and
-``make handoff-rev2`` (2 threads) built and read back the views of both
-revisions.
+and in documents and run records (``runs/signoff.csv`` gained the nsss-eco
+rows of r13). As soon as each design's sign-off in the make had passed,
+``signoff run --release`` ran on it in the same clone (4 threads each).
+After the make, ``make handoff-rev1`` and ``make handoff-rev2`` (2 threads)
+built and read back the views of both revisions.
 
 The run repeated r13. Revision 1's netlist and DEF are byte for byte those
 of r13 (and so of r12), the ECO rounds changed no instance and wrote records
-identical to ``runs/eco/``, the own checks' reports of both revisions equal
-r13's, and ``--record`` wrote a ``runs/signoff.csv`` identical to the
+identical to ``runs/eco/``, the clock report and figures of both revisions
+equal r13's, and ``--record`` wrote a ``runs/signoff.csv`` identical to the
 committed one. Every figure of the README's table is therefore unchanged.
 
 Stage times at 10 threads: synthesis 336 s, global placement 678 s,
