@@ -21,7 +21,8 @@ RTL_FILES := rtl/nsss_tables_pkg.sv $(filter-out rtl/nsss_tables_pkg.sv,$(sort $
 endif
 
 .PHONY: all synth floorplan gplace place ci-flow ci-place ci-selftest spares spares-selftest cts route finish signoff clean-flow FORCE \
-  tables vectors model-check ci-function ci-r3 ci-early ci digests
+  tables vectors model-check ci-function ci-r3 ci-early ci digests \
+  signoff-revision1 signoff-revisions-2-3 signoff-revision2 signoff-revision3 release
 all: place
 
 # A stage's log goes to BUILD_DIR, its run time to runtimes.txt
@@ -141,27 +142,61 @@ include flow/hold.mk
 include flow/pictures.mk
 include flow/handoff.mk
 
-# Sign-off: every stage from RTL to GDS, the sign-off command with its
-# figures recorded, the project's own checks of what the command does not
-# measure, then the ECO to 1152 MHz on that layout (two rounds), its sign-off
-# and the own checks of revision 2, then revision 3 by metal only on
-# revision 2, its sign-off and its own checks
+# Sign-off: every stage from RTL to GDS, then two branches side by side.
+# Revision 1 gets the sign-off command with its figures recorded and the
+# project's own checks of what the command does not measure. Beside it the
+# ECO to 1152 MHz runs on the same layout (two rounds), revision 3 is made
+# by metal only on revision 2, and then the sign-offs and own checks of
+# revisions 2 and 3 run side by side. Revision 3's route comes before both
+# of those sign-offs, since the route and two sign-offs beside revision 1's
+# would pass the host's 47 GB. Revision 3's record reads both sign-offs, so
+# it comes last.
 SIGNOFF_OUT ?= build/signoff/nsss
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 5
+BRANCH = $(MAKE) --no-print-directory -Oline
 
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report figures scan_sim xcheck hold_report pictures || status=1; \
-	$(MAKE) eco1 eco2 || status=1; \
-	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) -k eco-own-checks eco-frozen eco-records || status=1; \
-	$(MAKE) r3 || status=1; \
-	$(MAKE) r3-signoff R3_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) -k r3-own-checks || status=1; \
+	$(BRANCH) -j 2 -k signoff-revision1 signoff-revisions-2-3 || status=1; \
 	$(MAKE) r3-record || status=1; \
 	$(MAKE) digests || status=1; \
 	exit $$status
+
+signoff-revision1:
+	@status=0; \
+	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report figures scan_sim xcheck hold_report pictures || status=1; \
+	exit $$status
+
+# The rounds extract their input themselves here, since revision 1's
+# sign-off runs beside them and its parasitics may or may not exist yet
+signoff-revisions-2-3:
+	@status=0; \
+	$(MAKE) eco1 eco2 ECO_SIGNOFF_SPEF=no || exit 1; \
+	if $(MAKE) r3; then \
+	  $(BRANCH) -j 2 -k signoff-revision2 signoff-revision3 || status=1; \
+	else \
+	  status=1; $(MAKE) signoff-revision2 || status=1; \
+	fi; \
+	exit $$status
+
+signoff-revision2:
+	@status=0; \
+	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ECO_SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k eco-own-checks eco-frozen eco-records || status=1; \
+	exit $$status
+
+signoff-revision3:
+	@status=0; \
+	$(MAKE) r3-signoff R3_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" R3_SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k r3-own-checks || status=1; \
+	exit $$status
+
+# Release 1.1: the same run with the release bars on every sign-off. Their
+# record check compares with the committed runs/signoff.csv.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # SHA-256 of every stage output, for the run record, so that a repeat on
 # another host can find the first stage where the two builds part

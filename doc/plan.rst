@@ -579,8 +579,8 @@ The closure stage also sizes up clock-tree buffers against 55 ps of slew on
 the extracted layout, and gives useful skew to the registers that miss the
 revision-2 period at their D pin: each gets a buffer of its own (BUFx2, 21
 to 27 ps at SS) on its clock pin, where every path that it launches keeps
-5 ps of setup at 868.05 ps after the delay and its D and SI pins keep 5 ps
-of hold at each corner. Registers on ports or on paths from ``axi_clk`` are
+7 ps of setup at 868.05 ps after the delay (the closure's target below) and
+its D and SI pins keep 5 ps of hold at each corner. Registers on ports or on paths from ``axi_clk`` are
 left alone, so that port budgets and the balance of the clocks hold. The
 worst paths at 868.05 ps are FFT multiplier stages of about 24 cells, all
 SLVT, which sizing cannot shorten; in run r10 the last of them was captured
@@ -615,9 +615,17 @@ builds, plus the few picoseconds of a small patch.
 
 The closure stage aims 2 ps over the reserve: after its repairs at the
 revision-1 period it reads the SDC again at 868.05 ps and repairs setup to
-7 ps and hold to 7 ps, with every move it has. The ECO rounds aim 1 ps over
-the reserve, with swaps first. Their repairs count against the ECO's 4%
-as before, and the closure's do not, since they are part of revision 1.
+7 ps and hold to 7 ps. Its setup repairs use Vt swaps and sizing only. The
+parasitics come from a SPEF, and a pin swap or a new buffer puts a pin on a
+net where the SPEF has no node for it, so that pin's wire counts as zero.
+In run r17 the repair swapped two inputs of an AOI221 on the FFT path
+``u_fft.di_wi_low[6]`` to ``u_fft.product_re[27]``: the estimate read 24 ps
+better, the rerouted net 9 ps worse, and the path went from +6.4 to
+-3.6 ps at 868.05 ps. With swaps and sizing alone (run r18) the closure
+read +7.3 ps at 868.05 ps once rerouted and extracted. The ECO rounds aim
+1 ps over the reserve, with swaps first. Their repairs count against the
+ECO's 4% as before, and the closure's do not, since they are part of
+revision 1.
 
 Revision 3: interrupt on an aborted run
 ---------------------------------------

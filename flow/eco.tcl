@@ -187,6 +187,14 @@ unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 
 if {$eco_step eq "extract"} {
   set lines [report_round "Timing of [file tail $::env(ECO_INPUT)]"]
+  if {[info exists ::env(RESERVE_PERIOD)]} {
+    read_flow_sdc $sdc $::env(RESERVE_PERIOD)
+    set_propagated_clock [all_clocks]
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    foreach line [report_round "Timing of [file tail $::env(ECO_INPUT)] at the reserve period"] {
+      lappend lines "reserve $line"
+    }
+  }
   if {[info exists ::env(ECO_RECORD)]} {
     set record [open $::env(ECO_RECORD) a]
     foreach line $lines {
@@ -243,7 +251,7 @@ global_route -start_incremental
 if {$eco_kind eq "closure"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_clock_slew 55.0
-  delay_capture_clocks [expr {904.22 - 868.05}] 5.0 5.0
+  delay_capture_clocks [expr {904.22 - 868.05}] [expr {$metal_reserve + 2.0}] 5.0
 }
 
 # Setup repair (timing round)
@@ -263,12 +271,19 @@ if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
 }
 if {$eco_kind eq "closure"} {
   # Revision 1 must meet its own period on sign-off's extraction, with a
-  # margin for the wires that the repair itself adds
-  set setup_moves all
+  # margin for the wires that the repair itself adds.
+  # Only Vt swaps and sizing are used, since the parasitics are read from a
+  # SPEF and a swapped pin or a new buffer is not on the net that the SPEF
+  # describes, so its wire counts as zero. In run r17 a pin swap read 24 ps
+  # better here and routed 9 ps worse, which took an FFT path from +6.4 to
+  # -3.6 ps at the reserve period.
+  set setup_moves vt_swap,sizeup
   if {[sta::worst_slack -max] < 5.0} {
     repair_timing -setup \
+      -sequence $setup_moves \
       -setup_margin 5 \
       -skip_buffer_removal \
+      -skip_pin_swap \
       -skip_gate_cloning \
       -verbose
   }
@@ -282,8 +297,10 @@ if {$eco_kind eq "closure"} {
   report_round "Closure at the reserve period"
   if {[sta::worst_slack -max] < $reserve_target} {
     repair_timing -setup \
+      -sequence $setup_moves \
       -setup_margin $reserve_target \
       -skip_buffer_removal \
+      -skip_pin_swap \
       -skip_gate_cloning \
       -verbose
   }

@@ -4,7 +4,7 @@
 # uses, and after tests/bench.mk for the revision-3 sources.
 
 .PHONY: r3 r3-synth r3-route r3-signoff r3-own-checks r3-clock-report r3-figures r3-scan-sim \
-  r3-frozen r3-record
+  r3-frozen r3-record r3-selftest
 
 R3_DIR := build/nsss_r3
 R3_BASE := $(ECO_DIR)
@@ -85,11 +85,13 @@ $(R3_DIR)/6_final.odb $(R3_DIR)/6_final.def $(R3_DIR)/6_final.v $(R3_DIR)/6_fina
 
 r3: $(R3_DIR)/6_final.gds
 
+R3_SIGNOFF_JOBS ?= $(NUM_THREADS)
+
 r3-signoff: r3-sources
-	$(SIGNOFF) run signoff/nsss_r3.toml --out $(R3_SIGNOFF_OUT) -j $(NUM_THREADS) $(R3_SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nsss_r3.toml --out $(R3_SIGNOFF_OUT) -j $(R3_SIGNOFF_JOBS) $(R3_SIGNOFF_FLAGS)
 
 # Own checks of revision 3, on its final layout and sign-off's parasitics
-r3-own-checks: r3-clock-report r3-figures r3-scan-sim r3-frozen xcheck-r3
+r3-own-checks: r3-clock-report r3-figures r3-scan-sim r3-frozen xcheck-r3 r3-selftest
 
 r3-clock-report:
 	$(call run_stage,env SIGNOFF_SPEF_DIR=$(R3_SIGNOFF_OUT)/parasitics \
@@ -110,6 +112,13 @@ r3-frozen:
 	  scripts/check_frozen_layout.tcl > $$log 2>&1; \
 	cat $$log; \
 	case "$$(tail -n 1 $$log)" in "PASS frozen layout"*) ;; *) echo "FAIL r3-frozen, see $$log"; exit 1 ;; esac
+
+# The DEF comparison must fail on three bad copies of the result, and the
+# splice on a router's result with one held net moved
+r3-selftest:
+	$(PYTHON) scripts/metal_def.py selftest --base $(R3_BASE)/6_final.def --result $(R3_DIR)/6_final.def \
+	  --nets $(R3_DIR)/metal_nets.txt --tech-lef $(TECH_LEF) \
+	  --scratch $(R3_DIR)/metal_scratch.def --routed $(R3_DIR)/metal_scratch_routed.def
 
 # Record of the change: the spares used, the nets, the layers that its wires
 # touch against revision 2, and timing of both revisions from their

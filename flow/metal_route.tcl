@@ -16,9 +16,9 @@ if {[info exists ::env(PYTHON)]} {
 set_thread_count $::env(NUM_THREADS)
 
 # Scratch session
-# It reads the DEF in which every other net is special wiring, which the
-# router neither moves nor rips up. Only the nets of the change are taken
-# from its result.
+# It reads the DEF in which every other net has FIXED wiring, which the
+# router checks against but neither moves nor rips up. Only the nets of the
+# change are taken from its result.
 if {[info exists ::env(METAL_STEP)] && $::env(METAL_STEP) eq "scratch"} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $sram_lefs] {
@@ -38,14 +38,39 @@ if {[info exists ::env(METAL_STEP)] && $::env(METAL_STEP) eq "scratch"} {
     -droute_end_iter $::env(METAL_ROUTE_PASSES) \
     -verbose 1
 
+  # The FIXED nets bring the base's own violations between held wires
+  # into the router's view. It cannot move them, so only the violations
+  # that name a net of the change count.
   set violations [detailed_route_num_drvs]
-  puts "Detailed route: $violations violations"
+  set change {}
+  set handle [open $::env(METAL_NETS)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+      dict set change [string map {\\ {}} $name] 1
+    }
+  }
+  close $handle
+  set of_change 0
+  if {$violations > 0} {
+    set handle [open $metal_dir/metal_route_drc.rpt]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^\s*srcs:} $line]} continue
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[dict exists $change [string map {\\ {}} $name]]} {
+          incr of_change
+          break
+        }
+      }
+    }
+    close $handle
+  }
+  puts "Detailed route: $violations violations, $of_change of them on nets of the change"
   write_def $metal_dir/metal_scratch_routed.def
   if {![design_is_routed -verbose]} {
     error "nets of the change are left open"
   }
-  if {$violations > 0} {
-    error "detailed route left $violations violations, see $metal_dir/metal_route_drc.rpt"
+  if {$of_change > 0} {
+    error "detailed route left $of_change violations on nets of the change, see $metal_dir/metal_route_drc.rpt"
   }
   exit
 }
@@ -86,6 +111,7 @@ write_def $metal_dir/metal_input.def
 
 # Hold every other net
 exec $python $scripts_dir/metal_def.py hold \
+  --held fixed \
   --input $metal_dir/metal_input.def \
   --nets $::env(METAL_NETS) \
   --tech-lef $tech_lef \
@@ -111,6 +137,7 @@ puts [exec grep -E {Detailed route:|DRT-0267.*peak} $scratch_log | tail -n 2]
 exec $python $scripts_dir/metal_def.py splice \
   --patched $metal_dir/metal_input.def \
   --routed $metal_dir/metal_scratch_routed.def \
+  --scratch $metal_dir/metal_scratch.def \
   --nets $::env(METAL_NETS) \
   --output $metal_dir/metal_spliced.def \
   --fragment $metal_dir/metal_wiring.def >@ stdout 2>@ stderr

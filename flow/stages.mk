@@ -23,7 +23,7 @@ $(BUILD_DIR)/5_2_closure.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/clock_c
 	  ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_OUTPUT=$(BUILD_DIR)/5_2_closure.odb \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,5_2_closure)
 	$(call check_spares,$@)
-	$(call run_stage,env ECO_STEP=extract ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) \
+	$(call run_stage,env ECO_STEP=extract ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) RESERVE_PERIOD=$(ECO_PERIOD) \
 	  ECO_INPUT=$(BUILD_DIR)/5_2_closure.odb ECO_SPEF=$(BUILD_DIR)/closure.spef \
 	  ECO_RECORD=$(BUILD_DIR)/closure_changes.txt \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,5_2_closure_timing)
@@ -51,13 +51,18 @@ REVISION_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 eco1 eco2 eco3 eco-signoff: BUILD_DIR := $(ECO_DIR)
 
-# $(1): round, $(2): its input, $(3): sign-off's parasitics of the input
+# $(1): round, $(2): its input, $(3): sign-off's parasitics of the input,
+# which the round reads if they are newer than the input and
+# ECO_SIGNOFF_SPEF is yes; otherwise it extracts the input itself
+ECO_SIGNOFF_SPEF ?= yes
+
 define eco_round
 	@test -f $(2) || { echo "eco$(1) starts from $(2), which does not exist"; exit 1; }
 	@mkdir -p $(ECO_DIR)
 	rm -f $(foreach later,$(filter-out $(wordlist 1,$(1),1 2 3),1 2 3),$(ECO_DIR)/eco$(later).odb $(ECO_DIR)/eco$(later)_changes.txt)
 	$(call run_stage,env ECO_ROUND=$(1) ECO_PERIOD=$(ECO_PERIOD) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_DIR)/eco$(1).odb \
-	  ECO_SPEF_SLOW=$(3)/SS.spef ECO_SPEF_FAST=$(3)/FF.spef $(if $(ECO_SETUP_MOVES),ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)) \
+	  $(if $(filter yes,$(ECO_SIGNOFF_SPEF)),ECO_SPEF_SLOW=$(3)/SS.spef ECO_SPEF_FAST=$(3)/FF.spef) \
+	  $(if $(ECO_SETUP_MOVES),ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)) \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,eco$(1))
 	$(call check_spares,$(ECO_DIR)/eco$(1).odb)
 	$(call run_stage,env ECO_STEP=extract ECO_ROUND=$(1) ECO_PERIOD=$(ECO_PERIOD) ECO_INPUT=$(ECO_DIR)/eco$(1).odb \
@@ -78,9 +83,10 @@ eco3:
 	$(call eco_round,3,$(ECO_DIR)/eco2.odb,$(ECO_SIGNOFF_OUT)/parasitics)
 
 ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 eco-signoff:
-	$(SIGNOFF) run signoff/nsss_eco.toml -D build=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) -j $(NUM_THREADS) $(ECO_SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nsss_eco.toml -D build=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
 
 # Own checks of revision 2, on its final layout and sign-off's parasitics.
 # The scan chains are revision 1's, since the ECO keeps every flip-flop.

@@ -246,6 +246,49 @@ def special_statements(shape):
             f"{layer} {height} ( {x1} {y1 + 1 + height // 2} ) ( {x2} {y1 + 1 + height // 2} )"]
 
 
+def change_area(layout, changed, margin):
+    """Boxes around the pins of each net of the change, widened by the margin."""
+    places = {}
+    for entry in layout.sections["COMPONENTS"]:
+        match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if match:
+            places[("", layout.entry_name(entry))] = (int(match.group(1)), int(match.group(2)))
+    for entry in layout.sections.get("PINS", []):
+        match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if match:
+            places[("PIN", layout.entry_name(entry))] = (int(match.group(1)), int(match.group(2)))
+    boxes = []
+    for entry in layout.sections["NETS"]:
+        if layout.entry_name(entry) not in changed:
+            continue
+        header, _ = split_net(entry)
+        points = []
+        for owner, pin in re.findall(r"\( (\S+) (\S+) \)", " ".join(header)):
+            key = ("PIN", pin) if owner == "PIN" else ("", owner)
+            if key not in places:
+                fail(f"net {layout.entry_name(entry)}: {owner} {pin} has no place")
+            points.append(places[key])
+        if not points:
+            fail(f"net {layout.entry_name(entry)} of the change connects nothing")
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        boxes.append((min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin))
+    return boxes
+
+
+def near(shapes, boxes):
+    for shape in shapes:
+        if shape[0] == "via":
+            x1 = x2 = shape[3]
+            y1 = y2 = shape[4]
+        else:
+            _, _, x1, y1, x2, y2 = shape
+        for bx1, by1, bx2, by2 in boxes:
+            if x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1:
+                return True
+    return False
+
+
 def hold(args):
     layout = Def(args.input)
     changed = set(read_names(args.nets))
@@ -253,10 +296,12 @@ def hold(args):
     rules = ndr_rules(layout)
     widened = 0
     nets = layout.sections["NETS"]
+    area = change_area(layout, changed, round(args.fixed_margin * layout.dbu))
     kept = []
     special = []
     found = set()
     statements = 0
+    fixed = 0
     for entry in nets:
         name = layout.entry_name(entry)
         if name in changed:
@@ -265,15 +310,29 @@ def hold(args):
             continue
         header, routing = split_net(entry)
         rule = net_rule(header, rules)
+
+        shapes = []
+        for statement in routing:
+            shapes.extend(regular_to_special(statement, name, default_widths, rule))
+
+        # A net of the default rule near the change stays a net, with its
+        # wiring FIXED, so that the router checks every rule against it
+        # (special wiring escapes the corner rule) and never rips it up. The
+        # router's memory grows with every such net (30 GB for all of them),
+        # so nets farther away are held as special wiring. So are port nets,
+        # since the router stops on a routed net whose port pin lies above
+        # its top layer (DRT-0415) instead of leaving it alone.
+        port = "PIN" in header
+        if args.held == "fixed" and not rule and not port and "+ ROUTED" in entry and near(shapes, area):
+            kept.append(entry.replace("+ ROUTED", "+ FIXED", 1))
+            fixed += 1
+            continue
         if rule:
             position = header.index("NONDEFAULTRULE")
             del header[position - 1:position + 2]
         keywords = {header[index + 1] for index, token in enumerate(header[:-1]) if token == "+"}
         if not keywords <= SPECIAL_KEYWORDS:
             fail(f"net {name}: {', '.join(sorted(keywords - SPECIAL_KEYWORDS))} cannot go to special wiring")
-        shapes = []
-        for statement in routing:
-            shapes.extend(regular_to_special(statement, name, default_widths, rule))
 
         # A special net carries no spacing rule, so the wires of a net with a
         # wider rule (the clock tree's) are held widened by the extra spacing.
@@ -301,7 +360,13 @@ def hold(args):
     layout.sections["SPECIALNETS"] = layout.sections["SPECIALNETS"] + special
     layout.write(args.output)
     print(f"Held as special wiring: {len(special)} nets, {statements} shapes ({widened} widened for their rule's "
-          f"spacing); left to route: {len(kept)} nets")
+          f"spacing); held as fixed wiring: {fixed} nets; left to route: {len(kept) - fixed} nets")
+
+
+def held_changes(routed_nets, held_nets, changed):
+    """Nets outside the change whose entry the router's result does not keep as the scratch DEF had it."""
+    return sorted(name for name in set(routed_nets) - set(changed)
+                  if normal(routed_nets[name]) != normal(held_nets.get(name, "")))
 
 
 def splice(args):
@@ -309,9 +374,9 @@ def splice(args):
     routed = Def(args.routed)
     changed = read_names(args.nets)
     routed_nets = routed.entry_map("NETS")
-    extra = set(routed_nets) - set(changed)
+    extra = held_changes(routed_nets, Def(args.scratch).entry_map("NETS"), changed)
     if extra:
-        fail(f"{args.routed} routes {len(extra)} nets outside the change, such as {sorted(extra)[0]}")
+        fail(f"{args.routed} changes {len(extra)} held nets, such as {extra[0]}")
     missing = [name for name in changed if name not in routed_nets]
     if missing:
         fail(f"{len(missing)} nets of the change are not in {args.routed}, such as {missing[0]}")
@@ -617,6 +682,23 @@ def selftest(args):
     cases.append(("a fill cell moved one site", filled, "COMPONENTS differ"))
 
     failed = 0
+    if args.scratch and args.routed:
+        held = Def(args.scratch).entry_map("NETS")
+        routed = Def(args.routed).entry_map("NETS")
+        victim = next((name for name, entry in sorted(routed.items())
+                       if name not in changed and re.search(r"\+ FIXED M2 \( \d+ ", entry)), None)
+        if victim is None:
+            print("FAIL self-test, held net moved: no FIXED net on M2 in the router's result")
+            failed += 1
+        else:
+            entry = routed[victim]
+            match = re.search(r"\+ FIXED M2 \( (\d+) ", entry)
+            routed[victim] = entry[:match.start(1)] + str(int(match.group(1)) + 36) + entry[match.end(1):]
+            found = held_changes(routed, held, changed)
+            caught = found == [victim]
+            print(f"{'PASS' if caught else 'FAIL'} self-test, held net {victim} moved one track in the router's "
+                  f"result: {len(found)} held nets found changed")
+            failed += not caught
     for label, layout, wanted in cases:
         problems = differences(base, layout, args)
         caught = any(wanted in problem for problem in problems)
@@ -634,11 +716,16 @@ def main():
     hold_parser.add_argument("--nets", required=True)
     hold_parser.add_argument("--tech-lef", required=True)
     hold_parser.add_argument("--output", required=True)
+    hold_parser.add_argument("--held", choices=("fixed", "special"), default="fixed",
+                             help="how nets of the default rule are held; nets of a non-default rule are special")
+    hold_parser.add_argument("--fixed-margin", type=float, default=5.0,
+                             help="um around the pins of each net of the change in which held nets stay FIXED nets")
     hold_parser.add_argument("--keep-rule-spacing", action=argparse.BooleanOptionalAction, default=True,
                              help="widen the held wires of nets with a non-default rule by its extra spacing")
     splice_parser = commands.add_parser("splice", help="routed nets of the change into the patched DEF")
     splice_parser.add_argument("--patched", required=True)
     splice_parser.add_argument("--routed", required=True)
+    splice_parser.add_argument("--scratch", required=True, help="the DEF that the router read")
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--output", required=True)
     splice_parser.add_argument("--fragment", required=True)
@@ -655,6 +742,8 @@ def main():
     selftest_parser.add_argument("--tech-lef", required=True)
     selftest_parser.add_argument("--nets", required=True)
     selftest_parser.add_argument("--frozen", default="M5,M6,M7,V4,V5,V6,V7")
+    selftest_parser.add_argument("--scratch", help="the DEF that the router read, for the splice's case")
+    selftest_parser.add_argument("--routed", help="the router's result, for the splice's case")
     args = parser.parse_args()
     {"hold": hold, "splice": splice, "compare": compare, "selftest": selftest}[args.command](args)
 

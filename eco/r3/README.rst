@@ -90,27 +90,37 @@ Route of the nets of the change
 The ECO rounds' incremental route cannot be used here. The detailed router
 then also moves neighbours and the clock trunks, whatever their wire type
 or ``dont_touch`` flag, and on this block it takes about 29 GB.
-``flow/metal_route.tcl`` therefore routes in a scratch session in which
-every other net is special wiring, which the router neither moves nor rips
-up:
+``flow/metal_route.tcl`` therefore routes in a scratch session that reads a
+DEF in which every other net is held:
 
 #. It removes the old wires of every net of the change and writes the
    patched layout as ``metal_input.def``.
-#. ``scripts/metal_def.py hold`` turns every other net into special wiring
-   with exactly its shapes (``metal_scratch.def``). Special wiring carries
-   no spacing rule, so the held wires of a net with a non-default rule (the
-   clock tree's double spacing) are widened by the rule's extra spacing in
-   this DEF only.
+#. ``scripts/metal_def.py hold`` writes ``metal_scratch.def``. A held net
+   of the default rule with a wire within 5 um of the pins of a net of the
+   change keeps its wiring, marked FIXED, which the router checks every
+   rule against and never rips up. Every other held net becomes special
+   wiring with exactly its shapes. The router checks no corner spacing
+   against special wiring (run r17 left 26 such violations), and its memory
+   grows with every FIXED net, hence the split: with all nets FIXED a trial
+   passed 29 GB and was stopped by the host, and with the 12,649 nets near
+   the change of run r18 it peaked at 17.7 GB. Port nets are held as
+   special wiring too, since the router stops (DRT-0415) on a routed net
+   whose port pin lies above its top layer instead of leaving the net
+   alone. Special wiring carries no spacing rule, so the held wires of a
+   net with a non-default rule (the clock tree's double spacing) are
+   widened by the rule's extra spacing in this DEF only.
 #. The scratch session reads that DEF, not the database (the tool notes
    record a crash when nets are made special in a database read from
    ``.odb``), and runs ``global_route`` and ``detailed_route`` with the
-   signal layers set to M2 to M4.
-#. ``scripts/metal_def.py splice`` writes the routed nets' wiring alone,
-   which is read into a second database and appended net by net to the
-   patched database. The result therefore keeps what a DEF does not carry
-   (block properties, ``dont_touch`` flags, non-default rules). The stage
-   fails unless the result's own DEF is byte for byte the spliced DEF, and
-   on any antenna violation of the new wires.
+   signal layers set to M2 to M4. The violations that the router reports
+   count only where they name a net of the change.
+#. ``scripts/metal_def.py splice`` fails if any held net's wiring in the
+   router's result differs from the scratch DEF, then writes the routed
+   nets' wiring alone, which is read into a second database and appended
+   net by net to the patched database. The result therefore keeps what a
+   DEF does not carry (block properties, ``dont_touch`` flags, non-default
+   rules). The stage fails unless the result's own DEF is byte for byte the
+   spliced DEF, and on any antenna violation of the new wires.
 
 A trial on release 1.0's layout, with the two inputs of ten gates of the
 register file swapped (20 nets), routed them on M2 to M4 with no router
