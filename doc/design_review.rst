@@ -251,9 +251,9 @@ compares.
        on ``scan_en``, counted in the balance. Only D is tied. Revision 3
        rewires D alone.
      - ``SCAN SHIFT PASS`` through the eight chains with the spares in them
-       (7 x 1,609 and 511 flip-flops) for revisions 1 and 2 of run r17, and
-       the placed-design check in CI, and for revision 3 of r17 with the
-       renamed spare flip-flop on chain 7
+       (7 x 1,609 and 511 flip-flops) for revisions 1 and 2 of runs r17 and
+       r18, and the placed-design check in CI, and for revision 3 of r17
+       and r18 with the renamed spare flip-flop on chain 7
    * - P2
      - No reserve for a change that cannot resize. Release 1.0 met
        868.05 ps by 0.33 ps. A metal-only revision can neither swap, size
@@ -266,9 +266,10 @@ compares.
        the nets of its change, on M1 to M4, and sign-off compares M5 to M7
        with the base.
      - Revision 2's goals on ``setup_slack_ns`` and ``hold_slack_ns``; in
-       run r17 hold met them (+7.0 ps) and setup did not (-2.5 ps), so P2
-       is open. Revision 3's ``nets_rerouted`` (71, the nets of the change)
-       and its frozen comparison of M5 to M7, passed in r17 with two nets
+       run r17 hold met them (+7.0 ps) and setup did not (-2.5 ps). In run
+       r18 both passed (+7.3 ps and +7.0 ps), with no ECO change. Revision
+       3's ``nets_rerouted`` (71, the nets of the change) and its frozen
+       comparison of M5 to M7, passed in r17 and r18 with two nets
        excepted
    * - P3
      - Abort interrupt during a long core reset. With the abort interrupt

@@ -97,18 +97,23 @@ Release 1.1: spare cells and revision 3
 From release 1.1 on, the layout of revisions 1 and 2 carries 910 spare
 cells in 65 clusters (specification and plan, "Spare cells"), so that late
 changes of function can be made in the metal layers alone, and revision 2
-keeps 5 ps of setup and of hold at 868.05 ps for them. Release 1.1 is not
-signed off yet, and release 1.0's views above have no spares.
+keeps 5 ps of setup and of hold at 868.05 ps for them (+7.3 ps and
++7.0 ps in run r18). Release 1.1 is not signed off yet, and release 1.0's
+views above have no spares.
 
 Revision 3 adds ``CONTROL.ABORT_IRQ_ENABLE`` (interface description,
 "Interrupt on an aborted run (revision 3)"). Software that never sets it
 sees revision 2. The top changes nothing for it: ports, pins, outline,
 clocks, grid and timing budgets are revision 2's, and its views go to
-``build/nsss_r3/handoff/`` (``make handoff-rev3``). It changes only wires
-and vias on M1 to M4 and the cuts V1 to V3, so in a mask set only those
-masks differ from revision 2's. On its first build (run r17) it used 36 of
-the 780 spare gates and 1 of the 65 spare flip-flops (of the 2 on
-``axi_clk``, the one in cluster 61). Every other spare is left for later
+``build/nsss_r3/handoff/`` (``make handoff-rev3``, built and read back on
+the development build r18). It changes wires and
+vias on M1 to M4 and the cuts V1 to V3. Two inputs of the patch are wired
+on M5 in revision 2 and have no buffered copy, and the change routes them
+anew below M5, which removes two M5 segments and four V4 cuts. In a mask
+set M1 to M5 and V1 to V4 therefore differ from revision 2's, and M6, M7
+and V5 to V7 do not. In runs r17 and r18 it used 36 of the 780 spare gates
+and 1 of the 65 spare flip-flops (of the 2 on ``axi_clk``, the one in
+cluster 61). Every other spare is left for later
 changes, and ``build/nsss/spares.txt`` lists them with their places.
 
 Outline and pins

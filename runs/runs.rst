@@ -182,3 +182,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router) for revisions 1 and 2; drc passes for both
      - 90,747 placed cells with 910 spares; revision 3 on 36 spare gates and 1 spare flip-flop, 71 nets
+   * - r18 (release 1.1 with the closure and metal-route fixes; r17's databases to the route, later stages by hand; not a clean make signoff)
+     - 0cbd228
+     - GDS of revisions 1, 2 and 3: SIGNOFF PASS nsss, nsss-eco and nsss-r3
+     - revision 1 +20.0 / 0 (sign-off); revisions 2 and 3 +7.3 / 0 at 868.05 ps
+     - +7.0 (revisions 1 and 2), +6.9 (revision 3), at FF
+     - +7.3, 0 (revision 1, own figures on sign-off's SPEF)
+     - 0
+     - 0 (router) for every revision; drc and routing pass for all three
+     - 90,753 placed cells with 910 spares; 0 ECO changes; revision 3 on 36 spare gates and 1 spare flip-flop, 71 nets

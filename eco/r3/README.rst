@@ -139,14 +139,20 @@ antenna check noticed. Every net of the change is therefore routed anew.
 Status
 ------
 
-Revision 3 is not signed off. In run r17, the first build of release 1.1
-(``runs/r17_release11_trial.rst``), the patch took 36 spare gates in six
-clusters and the spare flip-flop of cluster 61, the change had 71 nets, and
-the route was clean at its second attempt, once the edit had left out a
-spare whose output pin lay under a held wire. A partial sign-off passed
-equivalence with revision 3's netlist, LVS, parasitics, the electrical
-rules, clocks, grid and macros, and the frozen comparison once it excepted
-the renamed flip-flop and the two inputs that revision 2 wires on M5. It
-failed on 26 corner-spacing violations between new and held wires, and on
-revision 2's -2.5 ps at 868.05 ps, which the change inherits. The record of
-that change is ``runs/r17_r3_record.txt``.
+Revision 3 is not signed off, since release 1.1 has no clean run yet. In
+run r17, the first build of release 1.1 (``runs/r17_release11_trial.rst``),
+the patch took 36 spare gates in seven clusters and the spare flip-flop of
+cluster 61, the change had 71 nets, and the route was clean at its second
+attempt, once the edit had left out a spare whose output pin lay under a
+held wire. Its sign-off failed on 26 corner-spacing violations between new
+and held wires, and on revision 2's -2.5 ps at 868.05 ps, which the change
+inherited.
+
+In the development build r18 (``runs/r18_release11_fixes.rst``) the same
+patch on the same spares routed clean at its second attempt with the nets
+near the change held FIXED, and ``signoff run signoff/nsss_r3.toml`` gave
+``SIGNOFF PASS nsss-r3`` (29 passed, 30 at the release), with setup
++7.3 ps and hold +6.9 ps at 868.05 ps, 71 nets rerouted and every excepted
+name matching a change. Its own checks and ``make r3-selftest`` passed,
+and ``make handoff-rev3`` built its views, which passed their 38 read-back
+checks. The record of that change is ``runs/r18_r3_record.txt``.

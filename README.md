@@ -36,23 +36,27 @@ run by `make` from the same environment.
 **Release 1.1 is not signed off.** It adds 910 spare cells to the base,
 keeps a 5 ps reserve at 868.05 ps for changes by metal only, and makes
 revision 3 (an interrupt on an aborted run, `doc/interface.rst`) by metal
-only on revision 2. Its first build (run r17, `runs/r17_release11_trial.rst`,
-not a clean `make signoff`) gave `SIGNOFF PASS nsss` for revision 1 with the
-spares, but revision 2 misses 868.05 ps by 2.5 ps on one path, and
-revision 3's new wires break the corner spacing of held neighbours. Until a
-clean run passes, the release is 1.0, which stays buildable from f6805a2,
-and the rows of `signoff/pending` and "What is closed and what is open" say
-what is missing.
+only on revision 2. Its first build (run r17) missed the reserve by a pin
+swap that the closure stage judged on stale parasitics, and revision 3's
+new wires broke the corner spacing of held neighbours. Both are mended at
+commit 0cbd228, and the development build r18 of that commit
+(`runs/r18_release11_fixes.rst`, not a clean `make signoff`) gave `SIGNOFF
+PASS` for `nsss`, `nsss-eco` and `nsss-r3`, with and without the release
+bars, with every own check passing and the hand-off views of all three
+built and read back. Until one clean `make release` passes, the release is
+1.0, which stays buildable from f6805a2, and "What is closed and what is
+open" says what is missing.
 
 ## Targets and results
 
 Both revisions' figures are from run r15 at commit f6805a2 on the build
-host: sign-off's (`runs/signoff.csv`, `runs/r15_release.rst`) and the own
-checks'. r15's layout of revision 1 is byte for byte that of r13 (e58e4a6)
-and r12 (f9ef1a3) on the same host, and every figure below is the same in
-all three. The second host's figures (r16) differ in the layout's figures
-and are in `runs/r16_second_host.rst`. Every figure
-that touches an SRAM rests on its typical-only view, so it is an estimate.
+host: sign-off's (`runs/r15_release.rst`, and `runs/signoff.csv` as of
+f6805a2; the file now holds r18's) and the own checks'. r15's layout of
+revision 1 is byte for byte that of r13 (e58e4a6) and r12 (f9ef1a3) on the
+same host, and every figure below is the same in all three. The second
+host's figures (r16) differ in the layout's figures and are in
+`runs/r16_second_host.rst`. Every figure that touches an SRAM rests on its
+typical-only view, so it is an estimate.
 
 | target | specification | revision 1 (904.22 ps), r15 | revision 2 (868.05 ps), r15 |
 |---|---|---|---|
@@ -70,6 +74,26 @@ that touches an SRAM rests on its typical-only view, so it is an estimate.
 | DRC, LVS | no error beyond a stock block's | pass | pass |
 | power on the workload (TT) | | 111.14 mW | 114.87 mW |
 | ECO changes | at most 4% of revision 1's cells, 3 rounds | | 0 in 2 rounds |
+
+Release 1.1's development build r18 (commit 0cbd228, not a clean
+`make signoff`, `runs/r18_release11_fixes.rst`) gave these figures on the
+build host. Revision 3 runs at revision 2's clocks.
+
+| target | specification | revision 1, r18 | revision 2, r18 | revision 3, r18 |
+|---|---|---|---|---|
+| setup at SS, OCV, extracted | no violation | +20.0 ps | +7.3 ps (reserve 5 ps) | +7.3 ps |
+| hold at SS, TT and FF, both modes | no violation | +7.0 ps | +7.0 ps (reserve 5 ps) | +6.9 ps |
+| clock slew, every tree pin | 60 ps at every corner (plan) | 51.5 ps at SS over 14,832 pins | 51.5 ps at SS | 51.5 ps at SS |
+| skew between the clocks | 30 ps (plan) | 4.4 ps SS, 1.5 ps FF | 4.4 ps SS, 1.5 ps FF | 4.7 ps SS, 1.6 ps FF |
+| port-register skew | 30 ps | 20.3 ps | 20.3 ps | 20.3 ps |
+| throughput per occurrence | 23,520 cycles at 3 lanes | 22,923 cycles | 22,923 cycles | 22,923 cycles |
+| size | about 50,000 cells, until trial synthesis | 87,140 cells after synthesis | same cells | 87,098 after synthesis of its RTL; 90,753 placed, as revision 2 |
+| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 35,851.4 um2 die, 56.9% | same outline, pins, macros and grid | same |
+| SLVT share | at most 25% | 14.7% | 14.7% | 14.7% |
+| static IR drop | under 3% per rail | 2.07% VDD, 1.55% VSS | 2.14% VDD, 1.60% VSS | 2.14% VDD, 1.60% VSS |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
+| power on the workload (TT) | | 111.29 mW | 115.03 mW | 115.03 mW |
+| changes | ECO: at most 4%, 3 rounds | 910 spares placed (90,753 cells) | 0 in 2 rounds | 36 spare gates, 1 spare flip-flop, 71 nets, metal only |
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -118,26 +142,35 @@ Closed, at the commits after da38d46:
   netlists' cones mapped onto the spare masters (36 gates), the edit onto the
   nearest spares, and a route of the change alone with every other wire held
   (`eco/r3/README.rst`).
+- The reserve in the base (r18): the closure stage repairs setup by Vt
+  swaps and sizing only, and revision 1 keeps +7.3 ps of setup and +7.0 ps
+  of hold at 868.05 ps on sign-off's extraction, so both ECO rounds change
+  nothing and revision 2 meets its goals.
+- Corner spacing of revision 3's new wires (r18): the route holds the nets
+  near the change as FIXED wiring, which the router checks, and sign-off's
+  routing check passes.
+- `make signoff` runs revision 1's sign-off beside the ECO rounds and
+  revision 3, and the sign-offs of revisions 2 and 3 side by side, so that
+  the whole run takes about four hours by r18's stage times (not yet
+  measured as one run); `make release` is the same run
+  with the release bars.
 
-Open, from r17 (`runs/r17_release11_trial.rst`):
+Open, after r18 (`runs/r18_release11_fixes.rst`):
 
-- Revision 2 misses 868.05 ps by 2.5 ps on one FFT multiplier path
-  (`u_fft.di_wi_low[6]` to `u_fft.product_re[27]`) after round 1, and the
-  5 ps reserve is not met. The closure's repair at 868.05 ps read +5.6 ps on
-  its estimate and -3.6 ps once rerouted. Round 2 was not run in r17.
-- Revision 3 in r17 is equivalent to its own synthesized netlist and passes
-  LVS, parasitics and the frozen comparison (71 nets rerouted, equal to the
-  nets of the change), but its new wires break the corner spacing of held
-  neighbours in 26 places on M2 and M3, and it inherits revision 2's
-  -2.5 ps. Its clock report, scan shift (the new register on chain 7) and
-  macro and grid comparison pass, its figures fail on that -2.5 ps, and
-  gatesim, rtl, DRC, power and IR were not run on its layout in r17.
+- Release 1.1 has no clean run. r18 took r17's databases up to the route,
+  whose flow files are those of 0cbd228, and ran every later stage of
+  0cbd228 by hand, so the new `make signoff` recipe with its parallel
+  branches has been run in parts, not as one `make`. The release is one
+  `make release NUM_THREADS=10` (the whole run with `--release` on all
+  three sign-offs, whose record check reads the committed
+  `runs/signoff.csv` of r18) from a clean clone on an empty build folder,
+  then `make handoff` and `make digests`.
+- The release runs, hand-off views and digests of r18 (all passing) are
+  of the development build; the release needs them from the clean run.
 - Two inputs of revision 3's patch are wired on M5 in revision 2 with no
-  buffered copy, so routing them anew changes M5 and V4. The frozen table
-  of `signoff/nsss_r3.toml` excepts those two nets and the renamed spare
-  flip-flop, by name as r17 gave them, and a new build must confirm them.
-- No clean `make signoff`, release run or hand-off of release 1.1 has been
-  made, and the stage digests of such a run are still to be recorded.
+  buffered copy, so the change removes two M5 segments and four V4 cuts.
+  The frozen table of `signoff/nsss_r3.toml` excepts those two nets and the
+  renamed spare flip-flop, and in r18 every excepted name matched a change.
 
 Weaknesses found and left, with their figures in the run records and
 `doc/integration.rst`:
@@ -155,8 +188,8 @@ Weaknesses found and left, with their figures in the run records and
   them (the RE word's repeated sign bits and the SRAM write bits that they
   drive) were never changed by the random cycles. The ordinary rtl check
   of r15, which pairs every register, proved those points.
-- The closure stage's useful skew delays 15 registers by one BUFx2 each; the
-  ECO must keep them, since the tree is frozen there.
+- The closure stage's useful skew delays 17 registers by one BUFx2 each
+  (r18); the ECO must keep them, since the tree is frozen there.
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
   after the pin at SS (r07), and neither mode times it.
 - The hand-off Liberty models carry no OCV derate or uncertainty and cover
@@ -174,8 +207,16 @@ Weaknesses found and left, with their figures in the run records and
   868.05 ps in r17, against -4.7 ps with it on the same spares.
 - An ECO round's route of a few nets passes over the whole die: 45 minutes
   and 30 GB for two nets in r17. The metal-only route of revision 3 holds
-  every other net as special wiring and takes under 3 GB, but cannot move a
-  held wire that blocks a spare's pin.
+  the nets within 5 um of the change's pins as FIXED wiring (17.7 GB at
+  most in r18) and every other net, port nets included, as special wiring,
+  against which the router skips the corner rule, so a detour farther than
+  that margin could break it unseen until sign-off. The route cannot move
+  a held wire that blocks a spare's pin: in r17 and r18 the first attempt
+  failed at `spare_c13_nor2_1`, which costs one attempt of about ten
+  minutes.
+- The closure stage no longer swaps pins or buffers for setup, since it
+  judges them on a SPEF that has no wire for the new pin (r17). If a later
+  build needs those moves at 868.05 ps, only the ECO rounds can make them.
 
 ## Using the repository
 
@@ -186,7 +227,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS at 10 threads, `signoff run --record`, the own checks, ECO rounds 1 and 2, the sign-off of revision 2 and its own checks, revision 3 by metal only with its sign-off, own checks and record, and the stage digests |
+| `make signoff` | every stage to GDS at 10 threads, then two branches side by side: `signoff run --record` of revision 1 with its own checks, and ECO rounds 1 and 2, revision 3 by metal only, and the sign-offs (5 threads each) and own checks of revisions 2 and 3 side by side; then revision 3's record and the stage digests |
+| `make release` | `make signoff` with `--release` on the three sign-offs, whose record check reads the committed `runs/signoff.csv` |
 | `make bench`, `bench-lanes`, `xcheck` | the bench runs in Verilator, the bench at 3 and 5 lanes, the four-state reset check in Icarus |
 | `make place`, `cts`, `route`, `closure`, `finish` | flow stages into `build/nsss/`, each database followed by the spare check |
 | `make spares`, `spares-selftest` | the spare check on one database (`SPARES_ODB=`, by default `6_final.odb`), which is renamed `*_spares_failed.odb` if it fails; the check on a copy of the global placement with one spare moved by a site, which must fail |
