@@ -202,12 +202,34 @@ each passed its 38 read-back checks. The stage digests are
 ``runs/r18_digests.txt``. Both ECO rounds wrote the same database, and
 revision 2's DEF and netlist equal revision 1's.
 
+The new recipe as one make
+--------------------------
+
+``make release NUM_THREADS=10`` then ran on r18's folder, whose stages up
+to revision 1's final layout were up to date (``-o build/nsss/settings.txt``
+kept the settings file's forced rule from making ``make`` doubt them). It
+ran both branches of the recipe: revision 1's release sign-off and own
+checks beside the two ECO rounds and revision 3, then the release
+sign-offs and own checks of revisions 2 and 3 side by side, the record and
+the digests. It took 86 minutes and ended with rc 0::
+
+   SIGNOFF PASS nsss: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nsss-r3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS nsss-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed again for all three revisions. The memory
+available, read at four points of the run, was 22 to 38 GB. The ECO rounds and revision 3, now run by ``make``,
+wrote the same databases, DEFs and netlists as the runs by hand (every
+digest of ``runs/r18_digests.txt`` but the two GDS files, whose headers
+carry the time of writing), and the same record of the change. With the
+base stages' times of r17 (2.1 hours), a clean ``make release`` takes
+about 3.6 hours.
+
 Not run
 -------
 
-No clean ``make signoff`` or ``make release`` of this commit was made, so
-the parallel branches of the new recipe have been run one by one by hand,
-not as one ``make``, and r18 is not release 1.1. A clean run on this host
+No clean ``make signoff`` or ``make release`` of this commit was made,
+since the stages up to the route are r17's, so r18 is not release 1.1. A clean run on this host
 is expected to repeat r18 (r12, r13 and r15 repeated each other byte for
 byte), but that has not been shown for r17's stages up to the route, which
 were run from another clone.

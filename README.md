@@ -151,16 +151,17 @@ Closed, at the commits after da38d46:
   routing check passes.
 - `make signoff` runs revision 1's sign-off beside the ECO rounds and
   revision 3, and the sign-offs of revisions 2 and 3 side by side, so that
-  the whole run takes about four hours by r18's stage times (not yet
-  measured as one run); `make release` is the same run
+  the whole run takes about 3.6 hours by r17's and r18's stage times (the
+  stages after revision 1's layout took 86 minutes as one `make` in r18);
+  `make release` is the same run
   with the release bars.
 
 Open, after r18 (`runs/r18_release11_fixes.rst`):
 
 - Release 1.1 has no clean run. r18 took r17's databases up to the route,
   whose flow files are those of 0cbd228, and ran every later stage of
-  0cbd228 by hand, so the new `make signoff` recipe with its parallel
-  branches has been run in parts, not as one `make`. The release is one
+  0cbd228, first by hand and then as one `make release` on the same folder
+  (86 minutes, every check passing, the same databases). The release is one
   `make release NUM_THREADS=10` (the whole run with `--release` on all
   three sign-offs, whose record check reads the committed
   `runs/signoff.csv` of r18) from a clean clone on an empty build folder,
