@@ -16,9 +16,9 @@ if {[info exists ::env(PYTHON)]} {
 set_thread_count $::env(NUM_THREADS)
 
 # Scratch session
-# It reads the DEF in which every other net has FIXED wiring, which the
-# router checks against but neither moves nor rips up. Only the nets of the
-# change are taken from its result.
+# It reads the DEF in which every other net is held, near the change as
+# FIXED wiring and elsewhere as special wiring, which the router neither
+# moves nor rips up. Only the nets of the change are taken from its result.
 if {[info exists ::env(METAL_STEP)] && $::env(METAL_STEP) eq "scratch"} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $sram_lefs] {
@@ -38,9 +38,8 @@ if {[info exists ::env(METAL_STEP)] && $::env(METAL_STEP) eq "scratch"} {
     -droute_end_iter $::env(METAL_ROUTE_PASSES) \
     -verbose 1
 
-  # The FIXED nets bring the base's own violations between held wires
-  # into the router's view. It cannot move them, so only the violations
-  # that name a net of the change count.
+  # A violation that names no net of the change lies between held wires,
+  # which the router cannot move, so only those that name one count
   set violations [detailed_route_num_drvs]
   set change {}
   set handle [open $::env(METAL_NETS)]
