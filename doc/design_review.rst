@@ -251,9 +251,10 @@ compares.
        on ``scan_en``, counted in the balance. Only D is tied. Revision 3
        rewires D alone.
      - ``SCAN SHIFT PASS`` through the eight chains with the spares in them
-       (7 x 1,609 and 511 flip-flops) for revisions 1 and 2 of runs r17 and
-       r18, and the placed-design check in CI, and for revision 3 of r17
-       and r18 with the renamed spare flip-flop on chain 7
+       (7 x 1,609 and 511 flip-flops) for revisions 1 and 2 of runs r17,
+       r18 and r19 (release 1.1), and the placed-design check in CI, and
+       for revision 3 of the same runs with the renamed spare flip-flop on
+       chain 7
    * - P2
      - No reserve for a change that cannot resize. Release 1.0 met
        868.05 ps by 0.33 ps. A metal-only revision can neither swap, size
@@ -266,11 +267,11 @@ compares.
        the nets of its change, on M1 to M4, and sign-off compares M5 to M7
        with the base.
      - Revision 2's goals on ``setup_slack_ns`` and ``hold_slack_ns``; in
-       run r17 hold met them (+7.0 ps) and setup did not (-2.5 ps). In run
-       r18 both passed (+7.3 ps and +7.0 ps), with no ECO change. Revision
-       3's ``nets_rerouted`` (71, the nets of the change) and its frozen
-       comparison of M5 to M7, passed in r17 and r18 with two nets
-       excepted
+       run r17 hold met them (+7.0 ps) and setup did not (-2.5 ps). In
+       runs r18 and r19 (release 1.1) both passed (r19: +6.8 ps and
+       +6.8 ps), with no ECO change. Revision 3's ``nets_rerouted`` (71,
+       the nets of the change) and its frozen comparison of M5 to M7,
+       passed in r17, r18 and r19 with two nets excepted
    * - P3
      - Abort interrupt during a long core reset. With the abort interrupt
        enabled and ``core_rst_n`` held low for 1 ms in a run, ``irq`` rises
@@ -282,7 +283,8 @@ compares.
      - ``resets`` of revision 3's bench: a 3,000-cycle core reset, ``irq``
        low throughout, a waiting read of ``STATUS`` taken in the cycle in
        which ``irq`` rises, and a read issued at the rise answered as fast
-       as one before the reset; hand mutant ``qualifier_late`` caught
+       as one before the reset, passing in the bench check of
+       ``nsss-r3`` in r19; hand mutant ``qualifier_late`` caught
    * - P4
      - Protection of the spares against the stock steps. Buffer removal
        deletes spare buffers, tie repair gives every tied pin its own tie,
@@ -291,9 +293,10 @@ compares.
      - Spares go in after buffer removal and tie repair. Gates are
        dont_touch, flip-flops are held by their fixed place, and a check
        after each stage finds every spare with its master, place and ties.
-     - ``scripts/check_spares.tcl`` after every stage in ``make`` and after
-       global placement in CI, and its self-test on a copy with one spare
-       moved (``make spares-selftest``, in CI)
+     - ``scripts/check_spares.tcl`` after every stage in ``make`` (passing
+       on every database of r19) and after global placement in CI, and its
+       self-test on a copy with one spare moved (``make spares-selftest``,
+       in CI)
 
 Cases that the reviewer worked and found sound: the reset of the new bit
 with the axi domain, ``irq`` low in every axi reset cycle, ``START``

@@ -18,7 +18,10 @@ r15 made release 1.0 from commit f6805a2 and repeated r13 exactly, and both
 revisions' hand-off views were built and read back on r15. These three ran
 on one host. Run r16 repeated release 1.0 on a second host, where both
 revisions also signed off but with another layout from detailed placement
-on (``runs/r16_second_host.rst``). The released views are r15's. Run r10 made both
+on (``runs/r16_second_host.rst``). Run r19 made release 1.1 from commit
+d9b70b7 on the same host as r15: revisions 1 and 2 with 910 spare cells,
+and revision 3 from revision 2 by metal only. The released views are
+r19's, and r15's for release 1.0. Run r10 made both
 revisions from commit 59aa206 with an earlier grid (M7 straps every
 20.48 um) and tree. The outline, pins and macros are the same, and figures
 marked r10 come from that layout. A few figures were measured only on run
@@ -28,8 +31,9 @@ so.
 Revisions
 ---------
 
-The two revisions have the same function, outline, pins, macros, power grid
-and clock trees. Revision 2 is a timing ECO of the routed revision 1. In r12,
+Revisions 1 and 2 have the same function, outline, pins, macros, power grid
+and clock trees. Revision 3 adds one register bit by metal only and is
+described under "Release 1.1" below. Revision 2 is a timing ECO of the routed revision 1. In r12,
 r13 and r15 revision 1 already met 868.05 ps, and both rounds changed no
 instance, so the two revisions of release 1.0 have the same netlist and
 layout and differ in their constraints. On the second host of r16,
@@ -43,21 +47,28 @@ and resized 3 hold buffers.
    * - item
      - revision 1
      - revision 2
+     - revision 3
    * - ``core_clk``
      - 904.22 ps (1105.92 MHz)
+     - 868.05 ps (1152 MHz)
      - 868.05 ps (1152 MHz)
    * - ``axi_clk``
      - 1,808.44 ps
      - 1,736.10 ps
+     - 1,736.10 ps
    * - layout
      - ``build/nsss/6_final.*``
      - ``build/nsss_eco/6_final.*``
+     - ``build/nsss_r3/6_final.*``
    * - hand-off views
      - ``build/nsss/handoff/``
      - ``build/nsss_eco/handoff/``
+     - ``build/nsss_r3/handoff/``
    * - sign-off
-     - SIGNOFF PASS in r15, r13, r12 and r10, release 1.0 in r15
-     - SIGNOFF PASS in r15 and r13, release 1.0 in r15
+     - SIGNOFF PASS in r15, r13, r12 and r10, release 1.0 in r15, release
+       1.1 in r19
+     - SIGNOFF PASS in r15 and r13, release 1.0 in r15, release 1.1 in r19
+     - release 1.1 in r19
 
 The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
 868.05 ps so that it is never slower.
@@ -89,7 +100,7 @@ The views of one revision belong together. The functional SDCs of the two
 revisions differ in the period, and their netlists in whatever the rounds
 changed (47 cells in r10, none in r12, r13 and r15), so views must not be mixed
 between them. The 38 read-back checks of each revision's views passed on
-r13 and on r15.
+r13, on r15 and, for all three revisions, on r19.
 
 Release 1.1: spare cells and revision 3
 ---------------------------------------
@@ -97,21 +108,21 @@ Release 1.1: spare cells and revision 3
 From release 1.1 on, the layout of revisions 1 and 2 carries 910 spare
 cells in 65 clusters (specification and plan, "Spare cells"), so that late
 changes of function can be made in the metal layers alone, and revision 2
-keeps 5 ps of setup and of hold at 868.05 ps for them (+7.3 ps and
-+7.0 ps in run r18). Release 1.1 is not signed off yet, and release 1.0's
-views above have no spares.
+keeps 5 ps of setup and of hold at 868.05 ps for them (+6.8 ps of each in
+run r19, release 1.1). Release 1.0's views above have no spares, so views
+of the two releases must not be mixed.
 
 Revision 3 adds ``CONTROL.ABORT_IRQ_ENABLE`` (interface description,
 "Interrupt on an aborted run (revision 3)"). Software that never sets it
 sees revision 2. The top changes nothing for it: ports, pins, outline,
 clocks, grid and timing budgets are revision 2's, and its views go to
 ``build/nsss_r3/handoff/`` (``make handoff-rev3``, built and read back on
-the development build r18). It changes wires and
+r19). It changes wires and
 vias on M1 to M4 and the cuts V1 to V3. Two inputs of the patch are wired
 on M5 in revision 2 and have no buffered copy, and the change routes them
 anew below M5, which removes two M5 segments and four V4 cuts. In a mask
 set M1 to M5 and V1 to V4 therefore differ from revision 2's, and M6, M7
-and V5 to V7 do not. In runs r17 and r18 it used 36 of the 780 spare gates
+and V5 to V7 do not. In runs r17, r18 and r19 it used 36 of the 780 spare gates
 and 1 of the 65 spare flip-flops (of the 2 on ``axi_clk``, the one in
 cluster 61). Every other spare is left for later
 changes, and ``build/nsss/spares.txt`` lists them with their places.

@@ -621,8 +621,9 @@ net where the SPEF has no node for it, so that pin's wire counts as zero.
 In run r17 the repair swapped two inputs of an AOI221 on the FFT path
 ``u_fft.di_wi_low[6]`` to ``u_fft.product_re[27]``: the estimate read 24 ps
 better, the rerouted net 9 ps worse, and the path went from +6.4 to
--3.6 ps at 868.05 ps. With swaps and sizing alone (run r18) the closure
-read +7.3 ps at 868.05 ps once rerouted and extracted. The ECO rounds aim
+-3.6 ps at 868.05 ps. With swaps and sizing alone the closure read
++7.3 ps at 868.05 ps once rerouted and extracted in run r18, and +6.8 ps
+in run r19, the release. The ECO rounds aim
 1 ps over the reserve, with swaps first. Their repairs count against the
 ECO's 4% as before, and the closure's do not, since they are part of
 revision 1.

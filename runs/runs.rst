@@ -191,3 +191,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router) for every revision; drc and routing pass for all three
      - 90,753 placed cells with 910 spares; 0 ECO changes; revision 3 on 36 spare gates and 1 spare flip-flop, 71 nets
+   * - r19 (release 1.1: one clean make release of all three revisions at 10 threads, hand-off; parts from r17's layout at the detailed route)
+     - d9b70b7
+     - GDS of revisions 1, 2 and 3: SIGNOFF PASS nsss, nsss-eco and nsss-r3 at the release bars
+     - revision 1 +22.0 / 0 (sign-off); revisions 2 and 3 +6.8 / 0 at 868.05 ps
+     - +6.8 (revisions 1 and 2), +6.2 (revision 3, shift mode), at FF
+     - +6.8, 0 (revision 1, own figures on sign-off's SPEF)
+     - 0
+     - 0 (router) for every revision; drc and routing pass for all three
+     - 90,756 placed cells with 910 spares; 0 ECO changes; revision 3 on 36 spare gates and 1 spare flip-flop, 71 nets

@@ -139,20 +139,18 @@ antenna check noticed. Every net of the change is therefore routed anew.
 Status
 ------
 
-Revision 3 is not signed off, since release 1.1 has no clean run yet. In
-run r17, the first build of release 1.1 (``runs/r17_release11_trial.rst``),
-the patch took 36 spare gates in seven clusters and the spare flip-flop of
-cluster 61, the change had 71 nets, and the route was clean at its second
-attempt, once the edit had left out a spare whose output pin lay under a
-held wire. Its sign-off failed on 26 corner-spacing violations between new
-and held wires, and on revision 2's -2.5 ps at 868.05 ps, which the change
-inherited.
+Revision 3 is signed off in release 1.1 (run r19, ``runs/r19_release.rst``):
+``signoff run signoff/nsss_r3.toml --release`` gave ``SIGNOFF PASS
+nsss-r3`` (30 passed), with setup +6.8 ps and hold +6.2 ps at 868.05 ps,
+0 routing violations, 71 nets rerouted and every excepted name matching a
+change. The patch took the same 36 spare gates and spare flip-flop as in
+the earlier builds, and the route was clean at its second attempt with
+12,648 nets held as FIXED wiring. Its own checks passed, and ``make
+handoff-rev3`` built its views, which passed their 38 read-back checks.
+The record of the change is ``runs/r19_r3_record.txt``.
 
-In the development build r18 (``runs/r18_release11_fixes.rst``) the same
-patch on the same spares routed clean at its second attempt with the nets
-near the change held FIXED, and ``signoff run signoff/nsss_r3.toml`` gave
-``SIGNOFF PASS nsss-r3`` (29 passed, 30 at the release), with setup
-+7.3 ps and hold +6.9 ps at 868.05 ps, 71 nets rerouted and every excepted
-name matching a change. Its own checks and ``make r3-selftest`` passed,
-and ``make handoff-rev3`` built its views, which passed their 38 read-back
-checks. The record of that change is ``runs/r18_r3_record.txt``.
+In run r17, the first build of release 1.1 (``runs/r17_release11_trial.rst``),
+the route held every other net as special wiring. Its sign-off failed on 26
+corner-spacing violations between new and held wires, and on revision 2's
+-2.5 ps at 868.05 ps, which the change inherited. The development build r18
+(``runs/r18_release11_fixes.rst``) showed both mended before the release.

@@ -11,52 +11,61 @@ on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
 (revision 1) or 1152 MHz (revision 2, a timing ECO) and `axi_clk` at half of
 it.
 
-![placement by unit, run r12](runs/layout_placement.png)
+![placement by unit, run r19](runs/layout_placement.png)
 
-**Release 1.0 is signed off at commit f6805a2** (run r15,
-`runs/r15_release.rst`). One `make signoff` from a clean clone of that
-commit, on an empty build folder at 10 threads, gave `SIGNOFF PASS nsss`
-(revision 1, 1105.92 MHz) and `SIGNOFF PASS nsss-eco` (revision 2,
-1152 MHz) with the lock compared, and every own check passed for both.
-`signoff run --release` then gave `SIGNOFF PASS` for both designs on the
-same build. In r15 revision 1 met 868.05 ps already, so both ECO rounds
-changed no instance and revision 2 is revision 1's layout signed off at the
-higher clock. `make handoff` built and read back the views of both
-revisions on r15. The released databases and views are r15's, from the
-host that also ran r12 and r13 (the build host).
+**Release 1.1 is signed off at commit d9b70b7** (run r19,
+`runs/r19_release.rst`). One `make release NUM_THREADS=10`, which is
+`make signoff` with `--release` on every sign-off, from a clean clone of
+that commit on an empty build folder, gave `SIGNOFF PASS nsss` (revision 1,
+1105.92 MHz), `SIGNOFF PASS nsss-eco` (revision 2, 1152 MHz) and `SIGNOFF
+PASS nsss-r3` (revision 3, at revision 2's clocks) with the lock compared,
+and every own check passed for all three. Release 1.1 puts 910 spare cells
+into the base, keeps a reserve of 5 ps of setup and hold at 868.05 ps for
+changes by metal only, and makes revision 3 (an interrupt on an aborted
+run, `doc/interface.rst`) by metal only on revision 2's layout. `make
+handoff` built the views of the three revisions on r19, and each set
+passed its read-back checks. The released databases and views are r19's,
+from the build host.
 
-Release 1.0 was repeated on a second host (run r16,
-`runs/r16_second_host.rst`): both revisions signed off with every own check
-passing, but with another layout, since the builds part at detailed
-placement. There revision 1 missed 868.05 ps by 3.7 ps before the ECO and
-round 1 changed 4 instances. A build repeats byte for byte only on the same
-host, at the same thread count, from a clone at a path of the same length,
-run by `make` from the same environment.
-
-**Release 1.1 is not signed off.** It adds 910 spare cells to the base,
-keeps a 5 ps reserve at 868.05 ps for changes by metal only, and makes
-revision 3 (an interrupt on an aborted run, `doc/interface.rst`) by metal
-only on revision 2. Its first build (run r17) missed the reserve by a pin
-swap that the closure stage judged on stale parasitics, and revision 3's
-new wires broke the corner spacing of held neighbours. Both are mended at
-commit 0cbd228, and the development build r18 of that commit
-(`runs/r18_release11_fixes.rst`, not a clean `make signoff`) gave `SIGNOFF
-PASS` for `nsss`, `nsss-eco` and `nsss-r3`, with and without the release
-bars, with every own check passing and the hand-off views of all three
-built and read back. Until one clean `make release` passes, the release is
-1.0, which stays buildable from f6805a2, and "What is closed and what is
-open" says what is missing.
+Release 1.0 (commit f6805a2, run r15, `runs/r15_release.rst`) is the
+release before it. It has revisions 1 and 2 without spare cells, and it
+stays buildable from its commit. It was repeated on a second host (run
+r16, `runs/r16_second_host.rst`): both revisions signed off with every own
+check passing, but with another layout, since the builds part at detailed
+placement. A build repeats byte for byte only on the same host, at the
+same thread count, from a clone at a path of the same length, run by
+`make` from the same environment. r19's clone path was one character
+longer than that of the development build r17, and its detailed route
+parted from r17's.
 
 ## Targets and results
 
-Both revisions' figures are from run r15 at commit f6805a2 on the build
-host: sign-off's (`runs/r15_release.rst`, and `runs/signoff.csv` as of
-f6805a2; the file now holds r18's) and the own checks'. r15's layout of
-revision 1 is byte for byte that of r13 (e58e4a6) and r12 (f9ef1a3) on the
-same host, and every figure below is the same in all three. The second
-host's figures (r16) differ in the layout's figures and are in
-`runs/r16_second_host.rst`. Every figure that touches an SRAM rests on its
-typical-only view, so it is an estimate.
+Release 1.1's figures are from run r19 at commit d9b70b7 on the build
+host: sign-off's (`runs/r19_release.rst`) and the own checks'. Revision 3 runs at revision 2's clocks. Every figure that
+touches an SRAM rests on its typical-only view, so it is an estimate.
+
+| target | specification | revision 1 (904.22 ps), r19 | revision 2 (868.05 ps), r19 | revision 3 (868.05 ps), r19 |
+|---|---|---|---|---|
+| setup at SS, OCV, extracted | no violation | +22.0 ps | +6.8 ps (reserve 5 ps) | +6.8 ps |
+| hold at SS, TT and FF, both modes | no violation | +6.8 ps (FF) | +6.8 ps (FF, reserve 5 ps) | +6.2 ps (FF, shift mode) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over |
+| clock slew, every tree pin | 60 ps at every corner (plan) | 51.5 ps at SS over 14,840 pins | 51.5 ps at SS | 51.5 ps at SS |
+| skew between the clocks | 30 ps (plan) | 4.4 ps SS, 1.6 ps FF | 4.4 ps SS, 1.6 ps FF | 4.6 ps SS, 1.6 ps FF |
+| port-register skew | 30 ps | 20.3 ps | 20.3 ps | 20.3 ps |
+| throughput per occurrence | ceil(504 / 3) x 140 = 23,520 cycles | 22,923 cycles | 22,923 cycles | 22,923 cycles |
+| size | about 50,000 cells, until trial synthesis | 87,140 cells after synthesis at 3 lanes, 90,756 placed with 910 spares | same cells | 87,098 after synthesis of its RTL; the 90,756 placed cells of revision 2 |
+| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 225.126 x 150.12 um core, 35,851.4 um2 die, 56.9% | same outline, pins, macros and grid | same |
+| SLVT share | at most 25% | 14.7% | 14.7% | 14.7% |
+| static IR drop | under 3% per rail | 2.07% VDD, 1.55% VSS | 2.14% VDD, 1.60% VSS | 2.14% VDD, 1.60% VSS |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
+| power on the workload (TT) | | 111.30 mW | 115.04 mW | 115.04 mW |
+| changes | ECO: at most 4% of revision 1's cells, 3 rounds | | 0 in 2 rounds | 36 spare gates, 1 spare flip-flop, 71 nets, metal only |
+
+Release 1.0's figures are from run r15 at commit f6805a2 on the build
+host (`runs/r15_release.rst`). Its layout of revision 1 is byte for byte
+that of r13 (e58e4a6) and r12 (f9ef1a3), and every figure below is the
+same in all three. The second host's figures (r16) are in
+`runs/r16_second_host.rst`.
 
 | target | specification | revision 1 (904.22 ps), r15 | revision 2 (868.05 ps), r15 |
 |---|---|---|---|
@@ -75,26 +84,6 @@ typical-only view, so it is an estimate.
 | power on the workload (TT) | | 111.14 mW | 114.87 mW |
 | ECO changes | at most 4% of revision 1's cells, 3 rounds | | 0 in 2 rounds |
 
-Release 1.1's development build r18 (commit 0cbd228, not a clean
-`make signoff`, `runs/r18_release11_fixes.rst`) gave these figures on the
-build host. Revision 3 runs at revision 2's clocks.
-
-| target | specification | revision 1, r18 | revision 2, r18 | revision 3, r18 |
-|---|---|---|---|---|
-| setup at SS, OCV, extracted | no violation | +20.0 ps | +7.3 ps (reserve 5 ps) | +7.3 ps |
-| hold at SS, TT and FF, both modes | no violation | +7.0 ps | +7.0 ps (reserve 5 ps) | +6.9 ps |
-| clock slew, every tree pin | 60 ps at every corner (plan) | 51.5 ps at SS over 14,832 pins | 51.5 ps at SS | 51.5 ps at SS |
-| skew between the clocks | 30 ps (plan) | 4.4 ps SS, 1.5 ps FF | 4.4 ps SS, 1.5 ps FF | 4.7 ps SS, 1.6 ps FF |
-| port-register skew | 30 ps | 20.3 ps | 20.3 ps | 20.3 ps |
-| throughput per occurrence | 23,520 cycles at 3 lanes | 22,923 cycles | 22,923 cycles | 22,923 cycles |
-| size | about 50,000 cells, until trial synthesis | 87,140 cells after synthesis | same cells | 87,098 after synthesis of its RTL; 90,753 placed, as revision 2 |
-| outline | 3:2 at 54%, frozen die at most 35,852 um2 | 35,851.4 um2 die, 56.9% | same outline, pins, macros and grid | same |
-| SLVT share | at most 25% | 14.7% | 14.7% | 14.7% |
-| static IR drop | under 3% per rail | 2.07% VDD, 1.55% VSS | 2.14% VDD, 1.60% VSS | 2.14% VDD, 1.60% VSS |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
-| power on the workload (TT) | | 111.29 mW | 115.03 mW | 115.03 mW |
-| changes | ECO: at most 4%, 3 rounds | 910 spares placed (90,753 cells) | 0 in 2 rounds | 36 spare gates, 1 spare flip-flop, 71 nets, metal only |
-
 The design is flat, so there is no timing across a hierarchy to check.
 
 ## What is closed and what is open
@@ -104,24 +93,22 @@ review record (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the bit-exact model and vectors, the RTL of every
 unit at full size (frozen at 58199e6), the self-checking testbench, the
 constraints of both modes, the flow from RTL to GDS with its closure stage,
-the ECO rounds and their records (`runs/eco/`), and the sign-off of both
-revisions and release 1.0. In r15 every sign-off check passes for both
-(lock, rtl, equiv, gatesim, mutants 27 of 30, coverage, setup and hold in
-both modes at every corner, electrical, clocks, sdc, LVS, DRC, the power
-grid, IR drop, the goals, and for revision 2 the frozen check), at the
-release too, and so do the own checks of both: the feed points, the clock
-report (slew at every tree pin at SS, TT and FF, inter-clock and
-port-register skew), the figures (SLVT share, endpoints at 868.05 ps), the
-scan shift simulation through all eight chains, the four-state reset check
-and, for each ECO round, the macros and supply grid against revision 1. The
-hand-off views of both revisions were built on r15 and pass their 38
-read-back checks each.
+the ECO rounds and their records (`runs/eco/`), revision 3 and its
+metal-only stage, the hand-off views, and releases 1.0 and 1.1. No target
+is missed in either release.
 
-Open for release 1.0: no target is missed.
+In r19 every sign-off check passes for all three revisions, at the release
+bars: lock, rtl, equiv, gatesim, mutants (27 of 30), coverage, setup and
+hold in both modes at every corner, electrical, clocks, sdc, LVS, DRC,
+routing, the power grid, IR drop, the goals, the record, and for revisions
+2 and 3 the frozen check. So do the own checks of all three: the feed
+points, the clock report (slew at every tree pin at SS, TT and FF,
+inter-clock and port-register skew), the figures (SLVT share, endpoints at
+868.05 ps), the scan shift simulation through all eight chains, the
+four-state reset check, the spare check after every stage, and the macros
+and supply grid of each ECO round and of revision 3 against revision 1.
 
-### Release 1.1
-
-Closed, at the commits after da38d46:
+Release 1.1 closed these items, at the commits after da38d46:
 
 - Spare cells: 910 in 65 clusters after global placement, held by
   dont_touch and FIXED, each flip-flop a sink of an ungated leaf and on a
@@ -129,8 +116,10 @@ Closed, at the commits after da38d46:
   with a self-test in CI (specification and plan, "Spare cells").
 - `optimize_mirroring` left out of detailed placement, since its result
   followed the process's paths and environment (r16).
-- The reserve: the closure stage and the ECO rounds aim over 5 ps of setup
-  and hold at 868.05 ps, and revision 2's sign-off holds it as goals.
+- The reserve: the closure stage repairs setup by Vt swaps and sizing only
+  and aims over 5 ps of setup and hold at 868.05 ps, and revision 2's
+  sign-off holds the reserve as goals. In r19 revision 1 kept +6.8 ps of
+  both on sign-off's extraction, so both ECO rounds changed nothing.
 - Revision 3: its specification, its RTL and bench as patches in `eco/r3/`,
   its design file and sign-off configuration, and its bench passing all
   twelve runs (`make bench-r3`, and `signoff run --only design,bench` in CI).
@@ -140,57 +129,38 @@ Closed, at the commits after da38d46:
   RTL.
 - The metal-only stage: synthesis of revision 3, the patch from both
   netlists' cones mapped onto the spare masters (36 gates), the edit onto the
-  nearest spares, and a route of the change alone with every other wire held
-  (`eco/r3/README.rst`).
-- The reserve in the base (r18): the closure stage repairs setup by Vt
-  swaps and sizing only, and revision 1 keeps +7.3 ps of setup and +7.0 ps
-  of hold at 868.05 ps on sign-off's extraction, so both ECO rounds change
-  nothing and revision 2 meets its goals.
-- Corner spacing of revision 3's new wires (r18): the route holds the nets
-  near the change as FIXED wiring, which the router checks, and sign-off's
-  routing check passes.
+  nearest spares, and a route of the change alone with every other wire held,
+  the nets near the change as FIXED wiring so that the router keeps the
+  corner rule against them (`eco/r3/README.rst`). Its record is
+  `runs/r19_r3_record.txt`.
 - `make signoff` runs revision 1's sign-off beside the ECO rounds and
-  revision 3, and the sign-offs of revisions 2 and 3 side by side, so that
-  the whole run takes about 3.6 hours by r17's and r18's stage times (the
-  stages after revision 1's layout took 86 minutes as one `make` in r18);
-  `make release` is the same run
-  with the release bars.
+  revision 3, and the sign-offs of revisions 2 and 3 side by side. The
+  whole `make release` of r19 took 3 hours 13 minutes.
 
-Open, after r18 (`runs/r18_release11_fixes.rst`):
+Two inputs of revision 3's patch are wired on M5 in revision 2 with no
+buffered copy, so the change removes two M5 segments and four V4 cuts. The
+frozen table of `signoff/nsss_r3.toml` excepts those two nets and the
+renamed spare flip-flop, and in r19 every excepted name matched a change.
+A mask set of revision 3 therefore changes M1 to M5 and V1 to V4.
 
-- Release 1.1 has no clean run. r18 took r17's databases up to the route,
-  whose flow files are those of 0cbd228, and ran every later stage of
-  0cbd228, first by hand and then as one `make release` on the same folder
-  (86 minutes, every check passing, the same databases). The release is one
-  `make release NUM_THREADS=10` (the whole run with `--release` on all
-  three sign-offs, whose record check reads the committed
-  `runs/signoff.csv` of r18) from a clean clone on an empty build folder,
-  then `make handoff` and `make digests`.
-- The release runs, hand-off views and digests of r18 (all passing) are
-  of the development build; the release needs them from the clean run.
-- Two inputs of revision 3's patch are wired on M5 in revision 2 with no
-  buffered copy, so the change removes two M5 segments and four V4 cuts.
-  The frozen table of `signoff/nsss_r3.toml` excepts those two nets and the
-  renamed spare flip-flop, and in r18 every excepted name matched a change.
-
-Weaknesses found and left, with their figures in the run records and
-`doc/integration.rst`:
+Open: nothing is pending. Weaknesses found and left, with their figures in
+the run records and `doc/integration.rst`:
 
 - The mutation draw leaves 3 of 30 mutants alive (27 caught, bar 26) and
   4 of 20 in the control draw, with the bench that `runs/r14_mutants.rst`
   adds a restart check to. Six of the seven change no port in any bench
   run, and the seventh only delays the end of a run by 3 cycles, which the
   interface leaves free. That record gives the reason for each.
-- The rtl check leaves 1,015 of 36,038 points, mostly in the lanes'
-  multipliers, to random cycles instead of a proof (r15). At the release it
-  also reads the RTL through Yosys's `opt -full`, which keeps the twin of
-  16 registers that our synthesis merges, and both configurations list
-  these as `[[retimed]]`. In each release run 155 points behind
-  them (the RE word's repeated sign bits and the SRAM write bits that they
-  drive) were never changed by the random cycles. The ordinary rtl check
-  of r15, which pairs every register, proved those points.
-- The closure stage's useful skew delays 17 registers by one BUFx2 each
-  (r18); the ECO must keep them, since the tree is frozen there.
+- The rtl check leaves 1,015 of 36,097 points, mostly in the lanes'
+  multipliers, to random cycles instead of a proof (r19; 1,018 of 36,099
+  for revision 3). At the release it reads the RTL through Yosys's
+  `opt -full`, which keeps the twin of 16 registers that our synthesis
+  merges, and every configuration lists these as `[[retimed]]`. In r15's
+  release runs 155 points behind them were never changed by the random
+  cycles, and the ordinary rtl check of r15 proved them. r19's release runs
+  named no such points.
+- The closure stage's useful skew delays 21 registers by one BUFx2 each
+  (r19); the ECO must keep them, since the tree is frozen there.
 - `scan_en` reaches its last SE pin through a chain of 28 buffers, 1.7 ns
   after the pin at SS (r07), and neither mode times it.
 - The hand-off Liberty models carry no OCV derate or uncertainty and cover
@@ -209,15 +179,20 @@ Weaknesses found and left, with their figures in the run records and
 - An ECO round's route of a few nets passes over the whole die: 45 minutes
   and 30 GB for two nets in r17. The metal-only route of revision 3 holds
   the nets within 5 um of the change's pins as FIXED wiring (17.7 GB at
-  most in r18) and every other net, port nets included, as special wiring,
-  against which the router skips the corner rule, so a detour farther than
-  that margin could break it unseen until sign-off. The route cannot move
-  a held wire that blocks a spare's pin: in r17 and r18 the first attempt
-  failed at `spare_c13_nor2_1`, which costs one attempt of about ten
-  minutes.
+  most in r18 and r19) and every other net, port nets included, as special
+  wiring, against which the router skips the corner rule, so a detour
+  farther than that margin could break it unseen until sign-off. The route
+  cannot move a held wire that blocks a spare's pin: in r17, r18 and r19
+  the first attempt failed at `spare_c13_nor2_1`, which costs one attempt
+  of about ten minutes.
 - The closure stage no longer swaps pins or buffers for setup, since it
   judges them on a SPEF that has no wire for the new pin (r17). If a later
   build needs those moves at 868.05 ps, only the ECO rounds can make them.
+- Revision 3 keeps +6.2 ps of hold at FF in shift mode, 0.64 ps less than
+  revision 2, and no goal of its configuration holds a reserve for a
+  further metal-only change on top of it.
+- r19 was run once. It is not known to repeat itself, and it did not
+  repeat r17's route.
 
 ## Using the repository
 
@@ -243,11 +218,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make digests` | the SHA-256 of every stage output into `build/digests.txt`, for a run record |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
-A release runs the release bars on both designs after `make signoff`, each
-into its own folder:
-
-    signoff run signoff/nsss.toml --release --out build/signoff/nsss-release
-    signoff run signoff/nsss_eco.toml -D build=build/nsss_eco --release --out build/signoff/nsss_eco-release
+A release is one `make release NUM_THREADS=10` from a clean clone on an
+empty build folder, then `make handoff` on the same folder.
 
 `.ci/run` installs what it needs and calls `make ci`. Runs and their records
 are in `runs/`, the ECO's notes and round records in `eco/` and
