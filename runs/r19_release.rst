@@ -110,6 +110,21 @@ committed, which held r18's figures. Only the slacks and the power moved,
 and the largest move was revision 1's setup (22.0 ps against 20.0 ps, with
 a bar of 18.1 ps).
 
+The three configurations were then run again with ``--record`` on r19's
+layouts, each into a folder of its own, at 4 threads each side by side
+while ``make handoff`` ran. ``nsss`` and ``nsss-eco`` passed (28 and 29
+passed). The run of ``nsss-r3`` failed, since the host ran out of memory
+and killed one tile of the routing check's rule run::
+
+   rules  openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 64 STEP 2428 ;; see .../routing/tile17-2.log
+   SIGNOFF FAIL nsss-r3 (not signed off): 28 passed; failed: routing
+
+The kernel's log names the killed process (openroad.bin, 8.3 GB). The
+same layout had passed the routing check in the release run. The run was
+repeated alone at 5 threads and passed (``SIGNOFF PASS nsss-r3: 29
+passed``), and ``runs/signoff.csv`` now holds r19's figures of all three,
+as written by these runs.
+
 .. list-table::
    :header-rows: 1
 

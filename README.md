@@ -41,7 +41,8 @@ parted from r17's.
 ## Targets and results
 
 Release 1.1's figures are from run r19 at commit d9b70b7 on the build
-host: sign-off's (`runs/r19_release.rst`) and the own checks'. Revision 3 runs at revision 2's clocks. Every figure that
+host: sign-off's (`runs/r19_release.rst`, and `runs/signoff.csv` from
+r19's `--record` runs) and the own checks'. Revision 3 runs at revision 2's clocks. Every figure that
 touches an SRAM rests on its typical-only view, so it is an estimate.
 
 | target | specification | revision 1 (904.22 ps), r19 | revision 2 (868.05 ps), r19 | revision 3 (868.05 ps), r19 |
