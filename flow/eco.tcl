@@ -138,6 +138,132 @@ proc join_lane_regions {} {
   }
 }
 
+# Route and record
+# The round's record is written before its detailed route, and the route's
+# violations are added to it once the route has ended.
+set record_file $build_dir/${tag}_changes.txt
+set preroute_odb $build_dir/${tag}_preroute.odb
+set access_file $build_dir/${tag}_access_pins.txt
+
+proc puts_record {file line} {
+  set handle [open $file a]
+  puts $handle $line
+  close $handle
+}
+
+proc write_record {file} {
+  global round eco_period setup_moves standard_cells count kinds total_count share
+  global slvt_after slvt_share timing_before changes
+  set record [open $file w]
+  puts $record "round $round"
+  puts $record "input $::env(ECO_INPUT)"
+  puts $record "period_ps $eco_period"
+  puts $record "setup_moves $setup_moves"
+  puts $record "standard_cells $standard_cells"
+  puts $record "changed $count"
+  dict for {kind number} $kinds {
+    puts $record "$kind $number"
+  }
+  puts $record [format "total %d %.2f%%" $total_count $share]
+  puts $record [format "slvt %d %.2f%%" $slvt_after $slvt_share]
+  foreach line $timing_before {
+    puts $record "before $line"
+  }
+  foreach name [lsort [dict keys $changes]] {
+    puts $record "instance $name [join [dict get $changes $name]]"
+  }
+  close $record
+}
+
+# Returns 1 when the router ends. On DRT-1231 it adds the pins named in the
+# router's log to the access file and returns 0; any other stop is an error.
+proc route_or_stop {} {
+  global build_dir tag access_file
+  utl::teeStringBegin
+  set status [catch {
+    detailed_route \
+      -output_drc $build_dir/${tag}_route_drc.rpt \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$status} {
+    return 1
+  }
+  if {![regexp {DRT-1231} $message]} {
+    error "detailed route stopped: $message"
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins]} {
+    error "detailed route stopped with DRT-1231 but its log names no pin: $message"
+  }
+  foreach {match pin} $pins {
+    puts_record $access_file $pin
+  }
+  puts "Detailed route stopped on DRT-1231 at [join [lmap {match pin} $pins {set pin}] {, }];\
+    the reroute step starts again from [file tail $::preroute_odb]"
+  return 0
+}
+
+# Ends the round after a route that ran through: the record gets the
+# violations and the database is written. A database with violations is kept
+# for a look, but the round stops short of finish.
+proc finish_route {} {
+  global record_file build_dir tag
+  set violations [detailed_route_num_drvs]
+  puts "Detailed route: $violations violations"
+  check_antennas
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO route"
+  }
+  puts_record $record_file "router_violations $violations"
+  write_db $::env(ECO_OUTPUT)
+  if {$violations > 0} {
+    error "detailed route left $violations violations, see $build_dir/${tag}_route_drc.rpt"
+  }
+}
+
+# Reroute step: the database before the round's detailed route, with the
+# wires of every net on a pin that the router found without an access point
+# destroyed, as 'signoff help closing' advises. Their global-route guides stay.
+if {$eco_step eq "reroute"} {
+  if {![file exists $access_file]} {
+    error "the reroute step needs $access_file"
+  }
+  set handle [open $access_file]
+  set pins [lsort -unique [split [string trim [read $handle]] \n]]
+  close $handle
+  set destroyed 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      regsub -all {\\} $inst_name {} inst_name
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "the router named pin $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "the router named pin $pin, which its instance does not have"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Wires destroyed: [$net getName] (at $pin)"
+      incr destroyed
+    }
+  }
+  if {!$destroyed} {
+    error "the pins in $access_file have no wired net to free: $pins"
+  }
+  if {[route_or_stop]} {
+    finish_route
+  }
+  exit
+}
+
 # Parasitics
 # The platform's rules give one RC to both corners and hold no via
 # resistance, so the cuts get the platform's values first, as sign-off does.
@@ -451,83 +577,20 @@ if {$rewired || $swapped_only} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build_dir/${tag}_congestion.rpt
 
-  # The router can stop at once with DRT-1231 on a pin that lost its access
-  # point beside a new cell, on a net that was not touched. That net's wires
-  # are destroyed as well and the route runs again, at most five times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set status [catch {
-      detailed_route \
-        -output_drc $build_dir/${tag}_route_drc.rpt \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$status} break
-    if {$attempt >= 5 || ![regexp {DRT-1231} $message]} {
-      error "detailed route stopped: $message"
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    global_route -start_incremental
-    set destroyed 0
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        regsub -all {\\} $inst_name {} inst_name
-        set inst [$block findInst $inst_name]
-      }
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "Detailed route stopped on DRT-1231 (attempt $attempt): wires of $destroyed nets destroyed"
-    if {!$destroyed} {
-      error "detailed route stopped with DRT-1231 on no net that can be freed: $message"
-    }
-    global_route -end_incremental -allow_congestion
+  # A stop of the router with DRT-1231 (a pin without an access point beside
+  # a new cell, on a net that was not touched) is retried in a session of its
+  # own from the database written here: in run r21 a second detailed_route in
+  # the stopped router's session started from its partial wiring and left 240
+  # violations.
+  write_db $preroute_odb
+  write_record $record_file
+  if {![route_or_stop]} {
+    exit
   }
-  set violations [detailed_route_num_drvs]
-  puts "Detailed route: $violations violations"
-  check_antennas
-  if {![design_is_routed]} {
-    error "unrouted nets remain after the ECO route"
-  }
+  finish_route
 } else {
   puts "No cell changed"
-}
-
-# Record
-set record_file $build_dir/${tag}_changes.txt
-set record [open $record_file w]
-puts $record "round $round"
-puts $record "input $::env(ECO_INPUT)"
-puts $record "period_ps $eco_period"
-puts $record "setup_moves $setup_moves"
-puts $record "standard_cells $standard_cells"
-puts $record "changed $count"
-dict for {kind number} $kinds {
-  puts $record "$kind $number"
-}
-puts $record [format "total %d %.2f%%" $total_count $share]
-puts $record [format "slvt %d %.2f%%" $slvt_after $slvt_share]
-puts $record "router_violations $violations"
-foreach line $timing_before {
-  puts $record "before $line"
-}
-foreach name [lsort [dict keys $changes]] {
-  puts $record "instance $name [join [dict get $changes $name]]"
-}
-close $record
-
-write_db $::env(ECO_OUTPUT)
-
-# The database is kept for a look, but the round stops short of finish
-if {$violations > 0} {
-  error "detailed route left $violations violations, see $build_dir/${tag}_route_drc.rpt"
+  write_record $record_file
+  puts_record $record_file "router_violations 0"
+  write_db $::env(ECO_OUTPUT)
 }

@@ -13,15 +13,34 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl c
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,5_route)
 	$(call check_spares,$@)
 
+# $(1): a round's tag, $(2): its environment, $(3): its output. A round whose
+# router stopped on DRT-1231 has written no output but the database before its
+# route and the pins without an access point; its reroute step starts again
+# from that database, at most five times.
+define eco_reroute
+	@for attempt in 1 2 3 4 5; do \
+	  test -f $(3) && exit 0; \
+	  test -s $(BUILD_DIR)/$(1)_access_pins.txt || { echo "$(1) wrote neither $(3) nor a list of pins"; exit 1; }; \
+	  start=$$(date +%s); \
+	  env $(2) ECO_STEP=reroute ECO_INPUT=$(BUILD_DIR)/$(1)_preroute.odb ECO_OUTPUT=$(3) \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl > $(BUILD_DIR)/$(1)_reroute$$attempt.log 2>&1 \
+	    || { tail -n 30 $(BUILD_DIR)/$(1)_reroute$$attempt.log; echo "$(1)_reroute$$attempt failed, see $(BUILD_DIR)/$(1)_reroute$$attempt.log"; exit 1; }; \
+	  echo "$(1)_reroute$$attempt $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/runtimes.txt; \
+	done; \
+	test -f $(3) || { echo "$(1): the router stopped on DRT-1231 in each of five reroutes"; exit 1; }
+endef
+
 # Closure ECO of revision 1 on the routed database: the last hold and slew
 # misses on extracted parasitics, at revision 1's period. Its second session
 # extracts the result and records its timing.
 REVISION_PERIOD ?= 904.22
 $(BUILD_DIR)/5_2_closure.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/clock_closure.tcl flow/setup.tcl constraints/func.sdc
-	rm -f $(BUILD_DIR)/closure_changes.txt $(BUILD_DIR)/closure_input.spef
+	rm -f $@ $(BUILD_DIR)/closure_changes.txt $(BUILD_DIR)/closure_input.spef \
+	  $(BUILD_DIR)/closure_preroute.odb $(BUILD_DIR)/closure_access_pins.txt
 	$(call run_stage,env ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) RESERVE_PERIOD=$(ECO_PERIOD) \
 	  ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_OUTPUT=$(BUILD_DIR)/5_2_closure.odb \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,5_2_closure)
+	$(call eco_reroute,closure,ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD),$@)
 	$(call check_spares,$@)
 	$(call run_stage,env ECO_STEP=extract ECO_KIND=closure ECO_ROUND=1 ECO_PERIOD=$(REVISION_PERIOD) RESERVE_PERIOD=$(ECO_PERIOD) \
 	  ECO_INPUT=$(BUILD_DIR)/5_2_closure.odb ECO_SPEF=$(BUILD_DIR)/closure.spef \
@@ -59,11 +78,13 @@ ECO_SIGNOFF_SPEF ?= yes
 define eco_round
 	@test -f $(2) || { echo "eco$(1) starts from $(2), which does not exist"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	rm -f $(foreach later,$(filter-out $(wordlist 1,$(1),1 2 3),1 2 3),$(ECO_DIR)/eco$(later).odb $(ECO_DIR)/eco$(later)_changes.txt)
+	rm -f $(foreach later,$(filter-out $(wordlist 1,$(1),1 2 3),1 2 3),$(ECO_DIR)/eco$(later).odb $(ECO_DIR)/eco$(later)_changes.txt) \
+	  $(ECO_DIR)/eco$(1).odb $(ECO_DIR)/eco$(1)_preroute.odb $(ECO_DIR)/eco$(1)_access_pins.txt
 	$(call run_stage,env ECO_ROUND=$(1) ECO_PERIOD=$(ECO_PERIOD) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_DIR)/eco$(1).odb \
 	  $(if $(filter yes,$(ECO_SIGNOFF_SPEF)),ECO_SPEF_SLOW=$(3)/SS.spef ECO_SPEF_FAST=$(3)/FF.spef) \
 	  $(if $(ECO_SETUP_MOVES),ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)) \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,eco$(1))
+	$(call eco_reroute,eco$(1),ECO_ROUND=$(1) ECO_PERIOD=$(ECO_PERIOD),$(ECO_DIR)/eco$(1).odb)
 	$(call check_spares,$(ECO_DIR)/eco$(1).odb)
 	$(call run_stage,env ECO_STEP=extract ECO_ROUND=$(1) ECO_PERIOD=$(ECO_PERIOD) ECO_INPUT=$(ECO_DIR)/eco$(1).odb \
 	  ECO_SPEF=$(ECO_DIR)/eco$(1).spef ECO_RECORD=$(ECO_DIR)/eco$(1)_changes.txt \
