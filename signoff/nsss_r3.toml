@@ -26,16 +26,17 @@ sdc = ["constraints/shift.sdc"]
 # Only wires and vias change: every cell keeps its master and place, fill
 # too, the tree keeps its sinks, and M5 to M7 with their vias keep every shape
 #
-# The new register is the spare flip-flop of cluster 61 under the new
-# netlist's name, so the tree sees one sink renamed. Two inputs of the patch
-# are wired on M5 in revision 2 and no buffered copy of them is free of M5,
-# so their new wires on M2 to M4 leave M5 and V4 without their old segments.
+# The new register is the spare flip-flop of cluster 6 under the new
+# netlist's name, so the tree sees one sink renamed. Three inputs of the
+# patch are wired on M5 in revision 2 and no buffered copy of them is free of
+# M5, so their new wires on M2 to M4 leave M5 and V4 without their old
+# segments.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6", "V7"]
-except = ["spare_c61_sdfh", "u_regs.abort_irq_enable$_SDFFE_PP0P_", "_079598_", "_079599_"]
-reason = "revision 3 is a change of function by metal only on revision 2: spare cells are rewired on M1 to M4; the renamed spare flip-flop and the two patch inputs that revision 2 wires on M5 are excepted"
+except = ["spare_c6_sdfh", "u_regs.abort_irq_enable$_SDFFE_PP0P_", "_081718_", "_081719_", "_082164_"]
+reason = "revision 3 is a change of function by metal only on revision 2: spare cells are rewired on M1 to M4; the renamed spare flip-flop and the three patch inputs that revision 2 wires on M5 are excepted"
 
 # Standard-cell energy per core cycle on the workload, in pJ, no higher than
 # release 1.1's figure from run r19 of d9b70b7, rounded up in the last place
