@@ -343,11 +343,12 @@ budgets.
      - ``single``, whose paused runs stop the source for 26,000 and then
        56,000 ``core_clk`` cycles once ``PROGRESS`` reads 1 and check the
        result bit for bit with the interval registers, on the RTL with the
-       gate assertions (commit 3578abe), and in gatesim on the netlists once
-       a build passes the closure (not yet: r21 stopped there); the wait
-       window of the wait-power check, which checks ``PROGRESS`` before and
-       after the wait and the run's result after it (passing its state
-       checks on r21's routed layout, by hand)
+       gate assertions (commit 3578abe), and in sign-off's gatesim on the
+       synthesized and final netlists of all three revisions from four
+       start states each (run r23); the wait window of the wait-power
+       check, which checks ``PROGRESS`` before and after the wait and the
+       run's result after it (passing on r23's final layouts of all three
+       revisions)
    * - G2
      - A gate that closes right after its unit's last output leaves a valid
        or pulse flag high. The bank slices' last write sets the done flag
@@ -379,7 +380,8 @@ budgets.
        the control raises on a core or an AXI reset, for the rest.
      - ``resets`` (each domain alone in mid-run and mid-readback, two
        seeds), ``reset_sweep`` and ``restart`` on the RTL (commit 3578abe),
-       and in gatesim once a build passes the closure (not yet)
+       and in sign-off's gatesim on the synthesized and final netlists of
+       all three revisions (run r23)
 
 Cases that the reviewer worked and found sound: a core reset alone opens
 every gate from the edge after the synchronizer's last stage, so the gated

@@ -415,13 +415,49 @@ reconciled. No target rests on either.
 Release 1.2 gates the core clock of every datapath unit and clocks each
 SRAM from its owner's gated branch, so in the wait and in idle only the
 clock ports' own registers (about 1,100 flip-flops), the root of the tree
-and the leakage remain. No final layout of release 1.2 has been measured
-yet. On the routed layout of its first build (run r21, before the closure
-stage, with the flow's own extraction) the check read 43.68 mW of standard
-cells on a busy occurrence, 3.41 mW in the wait (0.078 of it), 3.39 mW in
-idle after DONE and after a reset, and 1.55 mW for the SRAMs' estimate in
-the wait. Of the wait's standard-cell power, 1.86 mW is the root of the
-tree, 0.64 mW the control's registers and 0.29 mW the register file's.
+and the leakage remain. The figures below are from development run r23
+(commit 1a21e4d, final layouts, sign-off's SPEF), which is not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.2, run r23
+     - revision 1, standard cells
+     - revision 1, SRAMs
+     - revision 2, standard cells
+     - revision 2, SRAMs
+   * - workload (sign-off)
+     - 43.23 mW
+     - 34.10 mW
+     - 45.01 mW
+     - 34.64 mW
+   * - active
+     - 43.70 mW
+     - 14.93 mW
+     - 45.52 mW
+     - 15.49 mW
+   * - wait inside a run
+     - 3.41 mW
+     - 1.55 mW
+     - 3.53 mW
+     - 1.55 mW
+   * - idle after DONE
+     - 3.39 mW
+     - 1.55 mW
+     - 3.52 mW
+     - 1.55 mW
+   * - idle after reset
+     - 3.39 mW
+     - 1.55 mW
+     - 3.52 mW
+     - 1.55 mW
+
+Revision 3 reads the same as revision 2 to within 0.01 mW. In the wait the
+standard cells draw 0.078 of the active window, against 0.554 in release
+1.1, so a top that budgets the block's average power can take the wait's
+figure for all but 23,520 of every 22 million cycles. On r21's routed
+layout, 1.86 mW of the wait's standard-cell power was the root of the tree,
+0.64 mW the control's registers and 0.29 mW the register file's.
 
 Scan
 ----

@@ -218,3 +218,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 after the route, 240 in the closure
      - 89,318 cells after synthesis, 28 clock gates, 10,687 of 11,774 flip-flops gated; wait 0.078 of active on the routed layout (own check by hand)
+   * - r23 (release 1.2, development: make signoff at 10 threads from r22's route, closure with one DRT-1231 reroute)
+     - 1a21e4d
+     - GDS of revisions 1, 2 and 3: SIGNOFF PASS nsss and nsss-eco; nsss-r3 failed only its frozen check on release 1.1's exceptions
+     - revision 1 +43.8 / 0 (sign-off); revisions 2 and 3 +7.7 / 0 at 868.05 ps
+     - +6.7 at FF (all three)
+     - +7.7, 0 (revision 1, own figures on sign-off's SPEF)
+     - 0
+     - 0 (router) for every revision; drc and routing pass for all three
+     - 91,116 placed cells with 910 spares and 28 clock gates; 0 ECO changes; wait 0.078 of active (own check, all three)

@@ -172,10 +172,24 @@ wiring, a wire moved on a net of the renamed register, the register moved,
 an excepted net with a wire on M6 and a net of the change with a wire on
 M5) and with ``_079598_`` left out of the exceptions.
 
+On the gated base of release 1.2 (run r23) the edit takes the spare
+flip-flop of cluster 6, ``spare_c6_sdfh``, and the comparison reports 35
+nets rewired, 36 new nets, three nets of the renamed register's pins
+(``clknet_leaf_9_axi_clk_regs``, ``_082034_`` and ``net11060``), and three
+excepted nets (``_081718_``, ``_081719_`` and ``_082164_``) that lose three
+M5 segments and seven VIA45 vias between them. The mask set therefore
+stays at M1 to M5 with V1 to V4.
+
 Status
 ------
 
-Revision 3 is signed off in release 1.1 (run r19, ``runs/r19_release.rst``):
+In release 1.2, run r23 built revision 3 on the gated base, and its
+sign-off passed every check but the frozen one, which failed on release
+1.1's exceptions. With the names above (commit ab18aed) the frozen check
+and the comparison pass on r23's layouts. Revision 3 of release 1.2 is not
+signed off until a release run passes it.
+
+Revision 3 was signed off in release 1.1 (run r19, ``runs/r19_release.rst``):
 ``signoff run signoff/nsss_r3.toml --release`` gave ``SIGNOFF PASS
 nsss-r3`` (30 passed), with setup +6.8 ps and hold +6.2 ps at 868.05 ps,
 0 routing violations, 71 nets rerouted and every excepted name matching a

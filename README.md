@@ -7,24 +7,28 @@ symbols, correlates the 132 resource elements against all 504 cell
 identities, 4 frame positions and 4 Doppler bins, adds the energies over up
 to 64 occurrences in eight SRAM banks, and reports the best four hypotheses
 on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
-89,318 cells after synthesis (87,140 in release 1.1) and 12 SRAMs, with
+89,306 cells after synthesis (87,140 in release 1.1) and 12 SRAMs, with
 `core_clk` at 1105.92 MHz (revision 1) or 1152 MHz (revision 2, a timing
 ECO) and `axi_clk` at half of it.
 
-![placement by unit, run r19](runs/layout_placement.png)
+![placement by unit, run r23](runs/layout_placement.png)
 
-**Release 1.2 (clock gating for the wait between occurrences) is in
-progress and not signed off.** Its RTL gates the core clock of every
-datapath unit (the input's rotation, the FFT, the RE buffers, the
-broadcast, each lane, the energy unit, each bank slice and the peak unit),
-with every SRAM on its owner's gated branch (specification and plan,
-"Clock gating"). Run r20 measured release 1.1 with the new wait-power check
-and found the standard cells drawing 0.554 of a busy occurrence's power in a
-wait inside a run (`runs/r20_wait_power_baseline.rst`). The first build of
-the gated design, r21 at 6c1fa16 (`runs/r21_gating_development.rst`),
-reached a clean route but stopped in the closure stage on 240 router
-violations, so no revision of release 1.2 has been through sign-off. The
-last section below lists what is closed and open for it.
+**Release 1.2 (clock gating for the wait between occurrences) is not
+signed off yet.** Its RTL gates the core clock of every datapath unit (the
+input's rotation, the FFT, the RE buffers, the broadcast, each lane, the
+energy unit, each bank slice and the peak unit), with every SRAM on its
+owner's gated branch (specification and plan, "Clock gating"). Run r20
+measured release 1.1 with the new wait-power check and found the standard
+cells drawing 0.554 of a busy occurrence's power in a wait inside a run
+(`runs/r20_wait_power_baseline.rst`). Development run r23 at 1a21e4d
+(`runs/r23_gated_signoff.rst`) took the gated design through all three
+sign-offs: `SIGNOFF PASS nsss`, `SIGNOFF PASS nsss-eco`, and for
+`nsss-r3` every check but the frozen one, whose exceptions still named
+release 1.1's nets. Commit ab18aed names the gated base's, and on r23's
+layouts the frozen check and revision 3's DEF comparison then pass. Every
+own check passed for all three revisions, the wait-power check included
+(wait 0.078 of the active window). No `make release` of the gated design
+has run, so the release is not made.
 
 **Release 1.1 is signed off at commit d9b70b7** (run r19,
 `runs/r19_release.rst`). One `make release NUM_THREADS=10`, which is
@@ -52,6 +56,34 @@ longer than that of the development build r17, and its detailed route
 parted from r17's.
 
 ## Targets and results
+
+Release 1.2's figures are from development run r23 at 1a21e4d on the
+build host (`runs/r23_gated_signoff.rst`, and `runs/signoff.csv` from its
+`--record` runs), beside release 1.1's from r19 and r20. They are not a
+release's. Revision 3's column is from a sign-off that failed only its
+frozen check on stale exceptions.
+
+| target | specification | revision 1 (904.22 ps), r23 | revision 2 (868.05 ps), r23 | revision 3 (868.05 ps), r23 |
+|---|---|---|---|---|
+| setup at SS, OCV, extracted | no violation | +43.8 ps | +7.7 ps (reserve 5 ps) | +7.7 ps |
+| hold at SS, TT and FF, both modes | no violation | +6.7 ps (FF) | +6.7 ps (FF, reserve 5 ps) | +6.7 ps (FF) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over |
+| clock slew, every tree pin including the gates | 60 ps at every corner (plan) | 56.3 ps at SS over 14,986 pins | 56.3 ps at SS | 56.4 ps at SS |
+| `core_clk` register arrival spread | release 1.1's, 62 ps SS and 37 ps FF | 59.0 ps SS, 36.7 ps FF | 59.0 ps SS, 36.7 ps FF | 59.0 ps SS, 36.7 ps FF |
+| skew between the clocks | 30 ps (plan) | 14.7 ps SS, 7.7 ps FF | 14.7 ps SS, 7.7 ps FF | 14.6 ps SS, 7.6 ps FF |
+| port-register skew | 30 ps | 12.0 ps | 12.0 ps | 12.0 ps |
+| throughput per occurrence | 23,520 cycles | 22,923 cycles | 22,923 cycles | 22,923 cycles |
+| size | about 50,000 cells, until trial synthesis | 89,306 cells after synthesis, 91,116 placed with 910 spares and 28 clock gates | same cells | 89,397 after synthesis of its RTL; the placed cells of revision 2 |
+| outline | frozen die at most 35,852 um2 | 35,851.4 um2 die, 57.1% | same | same |
+| SLVT share | at most 25% | 14.1% | 14.1% | 14.1% |
+| static IR drop | under 3% per rail | 2.02% VDD, 1.51% VSS | 2.09% VDD, 1.56% VSS | 2.09% VDD, 1.56% VSS |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
+| power on the workload (TT) | | 77.33 mW (r19: 111.30) | 79.66 mW (r19: 115.04) | 79.66 mW (r19: 115.04) |
+| standard-cell energy per core cycle on the workload | not above release 1.1's | 39.090 pJ, 43.23 mW (r19: 49.355 pJ, 54.58 mW) | 39.075 pJ, 45.01 mW (r19: 49.337 pJ, 56.84 mW) | 39.076 pJ, 45.02 mW (r19: 49.339 pJ, 56.84 mW) |
+| standard-cell power, active / wait / idle after DONE / idle after reset (own check) | wait and idle at most 0.1 of active | 43.70 / 3.41 / 3.39 / 3.39 mW (0.078, 0.078, 0.078) | 45.52 / 3.53 / 3.52 / 3.52 mW (0.078, 0.077, 0.077) | 45.52 / 3.53 / 3.52 / 3.52 mW (0.078, 0.077, 0.077) |
+| the same in release 1.1 (r20 on r19's layouts) | | 55.22 / 30.57 / 30.13 / 26.99 mW (0.554, 0.546, 0.489) | 57.51 / 31.83 / 31.37 / 28.10 mW | 57.51 / 31.84 / 31.37 / 28.11 mW |
+| mutants, all and control | bars 85% and 70% | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | 27 of 30, 16 of 20 |
+| changes | ECO: at most 4% of revision 1's cells, 3 rounds | | 0 in 2 rounds | 36 spare gates, 1 spare flip-flop, 71 nets, metal only |
 
 Release 1.1's figures are from run r19 at commit d9b70b7 on the build
 host: sign-off's (`runs/r19_release.rst`, and `runs/signoff.csv` from
@@ -131,35 +163,40 @@ Closed, at the commits after 7edddaa:
 - Revision 3's DEF comparison expects exactly the change and stops `make`
   on a difference (`eco/r3/README.rst`).
 - A goal on standard-cell energy per core cycle in each configuration, at
-  release 1.1's figure.
+  release 1.1's figure. In r23 all three meet it with a fifth to spare
+  (39.09 against 49.355 pJ in revision 1).
+- The closure and the ECO rounds retry a detailed route that stops on
+  DRT-1231 in a reroute step of their own, from the database written before
+  the route, with the wires of the named pin's nets destroyed (1a21e4d). In
+  r23 the closure stopped once and its reroute ended with 0 violations.
+- Revisions 1 and 2 of the gated design signed off in development run r23,
+  with every own check passing, the reserve of 5 ps at 868.05 ps (+7.7 ps
+  setup, +6.7 ps hold) and both ECO rounds changing nothing.
+- Revision 3's frozen exceptions name the gated base's spare flip-flop
+  (`spare_c6_sdfh`) and the three patch inputs wired on M5 in revision 2
+  (ab18aed). Its mask set stays M1 to M5 with V1 to V4, as in release 1.1,
+  since no buffered copy of those inputs is free of M5 on the gated base.
 
 Open:
 
-- No build of the gated design has passed the closure stage. r21 stopped
-  there on 240 router violations after a DRT-1231 retry
-  (`runs/r21_gating_development.rst`), so none of the three revisions has
-  been through sign-off, the wait-power check has not run on a final
-  layout, and release 1.2 is not made. The closure's retry after DRT-1231
-  goes on from the database that the stopped router left, and in r21 that
-  did not converge. A second build of the tree, route and closure from
-  r21's placement with the SRAM clock buffer (r22, commit 01cb0bd) routed
-  with 0 violations (-1.96 ps of setup at 868.05 ps after the global
-  route's repair) and was stopped in its closure for this landing, so the
-  fix is not yet tried on the closure.
-- On r21's routed layout, before the closure and with the flow's own
-  extraction, the wait-power check passed by hand: 3.41 mW of standard
-  cells in the wait against 43.68 mW in a busy occurrence (0.078), and
-  0.078 in idle. No sign-off figure of the gated design exists, so the goal
-  on energy per core cycle is untried.
-- On r21's extracted route, `core_clk`'s register arrivals spread over
-  65.9 ps at SS, over the 62 ps of release 1.1, partly from the RE buffers'
-  SRAMs that the new SRAM buffer now serves.
-- Revision 3's frozen exceptions name the nets of release 1.1's netlist
-  (`_079598_`, `_079599_`) and its spare flip-flop `spare_c61_sdfh`. On the
-  gated base they must be read from the new layout once revision 3 is
-  routed, and whether its mask set shrinks to M1 to M4 is not known yet.
+- Release 1.2 is not made. No `make release` of one commit has run on the
+  gated design, so none of its revisions is signed off at the release bars,
+  revision 3 has not passed a whole sign-off with its new exceptions, and
+  `make handoff` has not built its views.
 - Release 1.1's `[[retimed]]` entries have not been tried at the release
-  bars on the gated netlist.
+  bars on the gated netlist. In r23's ordinary rtl check, 196 SRAM data
+  inputs behind them were never changed by the random cycles (a note, not a
+  failure), and 1,203 of 36,022 points rest on random cycles.
+
+Weaknesses found and left:
+
+- `core_clk`'s register arrival spread at FF is 36.7 ps against release
+  1.1's 37 ps, and the worst clock slew (56.3 ps at SS, at
+  `clkbuf_leaf_29_axi_clk_regs/A`) is over the closure's own 55 ps margin,
+  though inside the 60 ps limit (r23).
+- The wait and idle still draw 3.4 mW of standard cells, of which the root
+  of the tree was 1.86 mW on r21's routed layout. The SRAMs' estimate of
+  1.55 mW in the wait has not been split into leakage and clock.
 
 ### Release 1.1
 
