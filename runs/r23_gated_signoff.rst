@@ -197,6 +197,64 @@ Revision 3 keeps M5 and V4 in its mask set (three M5 segments and seven
 VIA45 cuts removed), as in release 1.1, so it changes M1 to M5 and V1 to
 V4.
 
+Surviving mutants
+-----------------
+
+Both revisions caught 27 of 30 mutants and 15 of 20 in the control draw
+(revision 3, 16 of 20), over the bars of 85% and 70%. We ran sign-off's
+mutant model of each survivor through the twelve bench runs at both
+periods with a probe that hashes every output port at every ``core_clk``
+edge. Only 106 changed a port. The causes, by reading the RTL and from the
+probe's counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the bench cannot see it
+   * - 12
+     - clock of the ``DOPPLER_STEP0`` gate inverted
+     - the register captures at the falling edge of ``axi_clk``, half a
+       cycle early, with the same value, and no read or pass issue falls in
+       that cycle (0 of 215 writes)
+   * - 14
+     - RE buffer memory 1's ``read_done`` stuck at 1
+     - the stale read data is clocked but never added, since every lane
+       read meets a full buffer
+   * - 31 (revision 1)
+     - ``occurrence[6]`` set by a readback in ``IDLE``
+     - START clears the count before any pass reads it
+   * - 29 (revision 2)
+     - bank 6's ``add_occ_last`` stuck at 0
+     - the last energy of an occurrence always goes to bank 7; sign-off
+       proved it equivalent in revision 1 and ran out of time in revision 2
+   * - 93
+     - bank 3's copy loaded in every cycle
+     - the copy is read only by a forwarded group, and no bench run has one
+   * - 95
+     - the accepted count ignoring an abort
+     - no bench run has an abort on the edge that completes a subframe
+   * - 97
+     - bit 0 of the FFT's butterfly counter inverted while samples load
+     - the counter is cleared before the first butterfly
+   * - 106
+     - the peak search one read phase late
+     - DONE, ``irq`` and the packet come 2 core cycles later with the same
+       results, a latency that the interface leaves free
+   * - 108
+     - bit 7 of the odd occurrences' timer increment stuck at 0
+     - every occurrence takes 22,923 cycles and an even one completes first,
+       so ``OCCURRENCE_CYCLES`` never differs
+
+Mutants 12, 14, 93, 95, 97 and 106 are at release 1.1's survivor sites,
+and 31, 29 and 108 are new to the draw, in logic that the gating left as
+it was. The bench is locked, so none gets a better bench case. An own check
+that no register behind an ``axi_clk`` gate changes while ``axi_clk`` is
+low would catch 12 (the probe showed it in ``registers`` and ``resets``),
+and it is not written. The counts come from the twelve bench runs only,
+and nothing was proved in general.
+
 Not checked in this run
 -----------------------
 

@@ -194,6 +194,17 @@ Weaknesses found and left:
   1.1's 37 ps, and the worst clock slew (56.3 ps at SS, at
   `clkbuf_leaf_29_axi_clk_regs/A`) is over the closure's own 55 ps margin,
   though inside the 60 ps limit (r23).
+- Mutants that survive (r23): 3 of 30 in each revision and 5 of 20 in the
+  control draw (4 in revision 3). Six are at release 1.1's survivor sites,
+  and 31, 29 and 108 are new draws in logic that the gating left as it was.
+  Run through the twelve bench runs with every output port compared at
+  every edge, only 106 changed a port, by ending a run 2 core cycles later,
+  a latency that the interface leaves free. Mutant 12 inverts the clock of
+  a register-file gate, so `DOPPLER_STEP0` captures half an `axi_clk`
+  cycle early with the same value. The bench is locked, and the own check
+  that would catch 12 (no register behind an `axi_clk` gate changes while
+  `axi_clk` is low) is not written. Causes are in
+  `runs/r23_gated_signoff.rst`.
 - The wait and idle still draw 3.4 mW of standard cells, of which the root
   of the tree was 1.86 mW on r21's routed layout. The SRAMs' estimate of
   1.55 mW in the wait has not been split into leakage and clock.
