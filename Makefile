@@ -20,7 +20,7 @@ else
 RTL_FILES := rtl/nsss_tables_pkg.sv $(filter-out rtl/nsss_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan gplace place ci-flow ci-place ci-selftest spares spares-selftest cts route finish signoff clean-flow FORCE \
+.PHONY: all synth floorplan gplace place ci-flow ci-place ci-selftest ci-polarity spares spares-selftest cts route finish signoff clean-flow FORCE \
   tables vectors model-check ci-function ci-r3 ci-early ci digests \
   signoff-revision1 signoff-revisions-2-3 signoff-revision2 signoff-revision3 release
 all: place
@@ -149,6 +149,7 @@ include flow/eco_checks.mk
 include flow/hold.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include flow/clock_polarity.mk
 
 # Sign-off: every stage from RTL to GDS, then two branches side by side.
 # Revision 1 gets the sign-off command with its figures recorded and the
@@ -174,7 +175,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 signoff-revision1:
 	@status=0; \
 	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report figures scan_sim xcheck hold_report pictures wait_power wait-power-selftest || status=1; \
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report clock-polarity figures scan_sim xcheck hold_report pictures wait_power wait-power-selftest || status=1; \
 	exit $$status
 
 # The rounds extract their input themselves here, since revision 1's
@@ -241,7 +242,12 @@ ci-early: $(BUILD_DIR)/3_1_gplace.odb
 ci-r3: r3-sources
 	$(SIGNOFF) run signoff/nsss_r3.toml --only design,bench --out build/signoff/ci-r3 -j $(NUM_THREADS)
 
-ci: model-check ci-function ci-r3 ci-flow ci-selftest spares-selftest power-sources power-sources-selftest ci-early
+# Clock polarity on the global placement, where every clock pin still hangs
+# on its port's net, and its failing self-test
+ci-polarity: $(BUILD_DIR)/3_1_gplace.odb
+	$(MAKE) --no-print-directory clock-polarity clock-polarity-selftest POLARITY_ODB=$(BUILD_DIR)/3_1_gplace.odb
+
+ci: model-check ci-function ci-r3 ci-flow ci-selftest spares-selftest ci-polarity power-sources power-sources-selftest ci-early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

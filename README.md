@@ -201,10 +201,12 @@ Weaknesses found and left:
   every edge, only 106 changed a port, by ending a run 2 core cycles later,
   a latency that the interface leaves free. Mutant 12 inverts the clock of
   a register-file gate, so `DOPPLER_STEP0` captures half an `axi_clk`
-  cycle early with the same value. The bench is locked, and the own check
-  that would catch 12 (no register behind an `axi_clk` gate changes while
-  `axi_clk` is low) is not written. Causes are in
-  `runs/r23_gated_signoff.rst`.
+  cycle early with the same value. The bench is locked, so the mutant
+  stays alive in sign-off's draw. The clock polarity check (`make
+  clock-polarity`, added after ab18aed) fails any layout whose gate or
+  register clock passes an inverter, and it passes all three revisions of
+  r23 (28 gates, 11,774 flip-flops and 12 SRAM clock pins each). Causes
+  are in `runs/r23_gated_signoff.rst`.
 - The wait and idle still draw 3.4 mW of standard cells, of which the root
   of the tree was 1.86 mW on r21's routed layout. The SRAMs' estimate of
   1.55 mW in the wait has not been split into leakage and clock.
@@ -327,7 +329,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the clock polarity check and its failing self-test on the global placement, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS at 10 threads, then two branches side by side: `signoff run --record` of revision 1 with its own checks, and ECO rounds 1 and 2, revision 3 by metal only, and the sign-offs (5 threads each) and own checks of revisions 2 and 3 side by side; then revision 3's record and the stage digests |
 | `make release` | `make signoff` with `--release` on the three sign-offs, whose record check reads the committed `runs/signoff.csv` |
 | `make bench`, `bench-lanes`, `xcheck` | the bench runs in Verilator, the bench at 3 and 5 lanes, the four-state reset check in Icarus |
@@ -336,6 +338,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make eco1`, `eco2`, `eco3`, `eco-signoff` | revision 2: ECO rounds on revision 1's layout into `build/nsss_eco/`, each round's databases followed by the spare check, and its sign-off |
 | `make eco-frozen`, `eco-records` | macros and supply grid of each round against revision 1, and the record of each round |
 | `make clock_report`, `figures`, `scan_sim`, `hold_report`, `pictures` | own checks and reports of the final layout; `pictures` draws the placement by unit, the routed layout and the clock gating (`gating.png`) |
+| `make clock-polarity`, `clock-polarity-selftest` | every clock gate, flip-flop and SRAM clock pin of a database (`POLARITY_ODB=`, by default `6_final.odb`) must reach `core_clk` or `axi_clk` through buffers and gate outputs only, with no inverter, tie or falling-edge flip-flop; the self-test inserts an inverter before a gate's clock, ties a spare's clock and swaps in a falling-edge flip-flop, and each copy must fail (`eco-clock-polarity`, `r3-clock-polarity` for revisions 2 and 3) |
 | `make wait_power`, `eco-wait-power`, `r3-wait-power`, `wait-power-selftest` | standard-cell power of a revision's final layout in a busy occurrence, a wait and idle, against the one-tenth target; the self-test offers a subframe in the wait, which the state check must refuse |
 | `make power-sources`, `power-sources-write` | check that both sign-off configurations hold the feed points that the grid stage generates, or copy them in |
 | `make handoff` | GDS, LEF, Liberty (SS, FF), netlists, SPEF and standalone SDC of every revision (`handoff-rev1`, `-rev2`, `-rev3`), each read back by a tool |
