@@ -163,6 +163,11 @@ include flow/clock_polarity.mk
 SIGNOFF_OUT ?= build/signoff/nsss
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 5
+
+# Revision 3's sign-off waits for revision 1's, so that at most two run at
+# once. In r24 three side by side passed 47 GB and the kernel killed
+# revision 3's.
+SIGNOFF_LOCK = build/signoff.lock
 BRANCH = $(MAKE) --no-print-directory -Oline
 
 signoff: $(BUILD_DIR)/6_final.gds
@@ -174,7 +179,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 
 signoff-revision1:
 	@status=0; \
-	$(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report clock-polarity figures scan_sim xcheck hold_report pictures wait_power wait-power-selftest || status=1; \
 	exit $$status
 
@@ -198,7 +203,7 @@ signoff-revision2:
 
 signoff-revision3:
 	@status=0; \
-	$(MAKE) r3-signoff R3_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" R3_SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	flock $(SIGNOFF_LOCK) $(MAKE) r3-signoff R3_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" R3_SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k r3-own-checks || status=1; \
 	exit $$status
 
