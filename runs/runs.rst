@@ -227,3 +227,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router) for every revision; drc and routing pass for all three
      - 91,116 placed cells with 910 spares and 28 clock gates; 0 ECO changes; wait 0.078 of active (own check, all three)
+   * - r24 (release run of 1.2: make release at 10 threads on a clean clone; revision 3's sign-off killed for memory and repeated alone on the same build)
+     - ab18aed
+     - GDS of revisions 1, 2 and 3: SIGNOFF PASS nsss and nsss-eco at the release bars; nsss-r3 killed, then SIGNOFF PASS at the release bars in the repeat; make release rc 2
+     - revision 1 +43.8 / 0 (sign-off); revisions 2 and 3 +7.7 / 0 at 868.05 ps
+     - +6.7 at FF (all three)
+     - +7.7, 0 (revision 1, own figures on sign-off's SPEF)
+     - 0
+     - 0 (router) for every revision; drc and routing pass for all three
+     - r23's databases byte for byte; wait 0.078 of active (own check, all three)

@@ -186,8 +186,12 @@ Status
 In release 1.2, run r23 built revision 3 on the gated base, and its
 sign-off passed every check but the frozen one, which failed on release
 1.1's exceptions. With the names above (commit ab18aed) the frozen check
-and the comparison pass on r23's layouts. Revision 3 of release 1.2 is not
-signed off until a release run passes it.
+and the comparison pass on r23's layouts. In release run r24 of that
+commit the route was clean at its first attempt and the layout was r23's
+byte for byte. Its sign-off there was killed for memory, and repeated on
+the same build it passed at the release bars (``SIGNOFF PASS nsss-r3``, 30
+passed), so revision 3 of release 1.2 waits only for one whole ``make
+release`` (``runs/r24_release.rst``).
 
 Revision 3 was signed off in release 1.1 (run r19, ``runs/r19_release.rst``):
 ``signoff run signoff/nsss_r3.toml --release`` gave ``SIGNOFF PASS

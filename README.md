@@ -11,24 +11,29 @@ on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
 `core_clk` at 1105.92 MHz (revision 1) or 1152 MHz (revision 2, a timing
 ECO) and `axi_clk` at half of it.
 
-![placement by unit, run r23](runs/layout_placement.png)
+![placement by unit, runs r23 and r24](runs/layout_placement.png)
 
 **Release 1.2 (clock gating for the wait between occurrences) is not
-signed off yet.** Its RTL gates the core clock of every datapath unit (the
+signed off.** Its RTL gates the core clock of every datapath unit (the
 input's rotation, the FFT, the RE buffers, the broadcast, each lane, the
 energy unit, each bank slice and the peak unit), with every SRAM on its
 owner's gated branch (specification and plan, "Clock gating"). Run r20
 measured release 1.1 with the new wait-power check and found the standard
 cells drawing 0.554 of a busy occurrence's power in a wait inside a run
-(`runs/r20_wait_power_baseline.rst`). Development run r23 at 1a21e4d
-(`runs/r23_gated_signoff.rst`) took the gated design through all three
-sign-offs: `SIGNOFF PASS nsss`, `SIGNOFF PASS nsss-eco`, and for
-`nsss-r3` every check but the frozen one, whose exceptions still named
-release 1.1's nets. Commit ab18aed names the gated base's, and on r23's
-layouts the frozen check and revision 3's DEF comparison then pass. Every
-own check passed for all three revisions, the wait-power check included
-(wait 0.078 of the active window). No `make release` of the gated design
-has run, so the release is not made.
+(`runs/r20_wait_power_baseline.rst`). The release run r24, `make release
+NUM_THREADS=10` on a clean clone of commit ab18aed
+(`runs/r24_release.rst`), gave `SIGNOFF PASS nsss` and `SIGNOFF PASS
+nsss-eco` at the release bars with every own check passing, the wait-power
+check included (wait 0.078 of the active window). Revision 3's sign-off in
+that run was killed by the kernel when three sign-offs side by side ran
+the host out of memory, so `make release` failed. The same command, run
+again alone on the same build, gave `SIGNOFF PASS nsss-r3` at the release
+bars, and revision 3's own checks passed. All three revisions thus passed
+from one commit and one build, but not in one `make release`, so the
+release is not declared. Commit 65e06fd keeps revision 3's sign-off behind
+revision 1's, and the release is one run of that commit away. The layouts
+are byte for byte those of development run r23
+(`runs/r23_gated_signoff.rst`).
 
 **Release 1.1 is signed off at commit d9b70b7** (run r19,
 `runs/r19_release.rst`). One `make release NUM_THREADS=10`, which is
@@ -57,13 +62,14 @@ parted from r17's.
 
 ## Targets and results
 
-Release 1.2's figures are from development run r23 at 1a21e4d on the
-build host (`runs/r23_gated_signoff.rst`, and `runs/signoff.csv` from its
-`--record` runs), beside release 1.1's from r19 and r20. They are not a
-release's. Revision 3's column is from a sign-off that failed only its
-frozen check on stale exceptions.
+Release 1.2's figures are from release run r24 at ab18aed on the build
+host (`runs/r24_release.rst`), with revision 3's sign-off from its repeat
+on the same build. They are the same as those of development run r23,
+whose layouts r24 repeated byte for byte, and `runs/signoff.csv` holds
+r23's `--record` figures. Beside them are release 1.1's from r19 and r20.
+Release 1.2 is not declared, since `make release` itself failed.
 
-| target | specification | revision 1 (904.22 ps), r23 | revision 2 (868.05 ps), r23 | revision 3 (868.05 ps), r23 |
+| target | specification | revision 1 (904.22 ps), r24 | revision 2 (868.05 ps), r24 | revision 3 (868.05 ps), r24 |
 |---|---|---|---|---|
 | setup at SS, OCV, extracted | no violation | +43.8 ps | +7.7 ps (reserve 5 ps) | +7.7 ps |
 | hold at SS, TT and FF, both modes | no violation | +6.7 ps (FF) | +6.7 ps (FF, reserve 5 ps) | +6.7 ps (FF) |
@@ -163,40 +169,50 @@ Closed, at the commits after 7edddaa:
 - Revision 3's DEF comparison expects exactly the change and stops `make`
   on a difference (`eco/r3/README.rst`).
 - A goal on standard-cell energy per core cycle in each configuration, at
-  release 1.1's figure. In r23 all three meet it with a fifth to spare
+  release 1.1's figure. In r23 and r24 all three meet it with a fifth to spare
   (39.09 against 49.355 pJ in revision 1).
 - The closure and the ECO rounds retry a detailed route that stops on
   DRT-1231 in a reroute step of their own, from the database written before
   the route, with the wires of the named pin's nets destroyed (1a21e4d). In
-  r23 the closure stopped once and its reroute ended with 0 violations.
-- Revisions 1 and 2 of the gated design signed off in development run r23,
+  r23 and r24 the closure stopped once and its reroute ended with 0
+  violations.
+- All three revisions of the gated design pass sign-off at the release
+  bars on one build of ab18aed (r24), revisions 1 and 2 in its `make
+  release` and revision 3 in a repeat of its sign-off on the same build,
   with every own check passing, the reserve of 5 ps at 868.05 ps (+7.7 ps
-  setup, +6.7 ps hold) and both ECO rounds changing nothing.
+  setup, +6.7 ps hold) and both ECO rounds changing nothing. The record
+  check found every figure as r23 recorded it, and release 1.1's
+  `[[retimed]]` entries passed the rtl check at the release bars.
 - Revision 3's frozen exceptions name the gated base's spare flip-flop
   (`spare_c6_sdfh`) and the three patch inputs wired on M5 in revision 2
   (ab18aed). Its mask set stays M1 to M5 with V1 to V4, as in release 1.1,
   since no buffered copy of those inputs is free of M5 on the gated base.
+- After the release run's commit: the clock polarity check (a5a1253), and
+  a file lock in `make signoff` that keeps revision 3's sign-off behind
+  revision 1's (65e06fd).
 
 Open:
 
-- Release 1.2 is not made. No `make release` of one commit has run on the
-  gated design, so none of its revisions is signed off at the release bars,
-  revision 3 has not passed a whole sign-off with its new exceptions, and
-  `make handoff` has not built its views.
-- Release 1.1's `[[retimed]]` entries have not been tried at the release
-  bars on the gated netlist. In r23's ordinary rtl check, 196 SRAM data
-  inputs behind them were never changed by the random cycles (a note, not a
-  failure), and 1,203 of 36,022 points rest on random cycles.
+- Release 1.2 is not made. In r24, `make release` failed because the
+  kernel killed revision 3's sign-off for memory (10.2 GB resident, beside
+  revisions 1 and 2's sign-offs). The repeat passed, but the release
+  requires one `make release`, and no run of 65e06fd, which keeps revision
+  3's sign-off behind revision 1's, has been made.
+- In r24's rtl checks, 1,017 of 36,086 points of revisions 1 and 2 and
+  1,202 of 36,024 of revision 3 rest on random cycles, and revision 3's
+  check noted SRAM data inputs behind `[[retimed]]` that the random cycles
+  never changed (a note, not a failure).
 
 Weaknesses found and left:
 
 - `core_clk`'s register arrival spread at FF is 36.7 ps against release
   1.1's 37 ps, and the worst clock slew (56.3 ps at SS, at
   `clkbuf_leaf_29_axi_clk_regs/A`) is over the closure's own 55 ps margin,
-  though inside the 60 ps limit (r23).
-- Mutants that survive (r23): 3 of 30 in each revision and 5 of 20 in the
+  though inside the 60 ps limit (r23, r24).
+- Mutants that survive (r23, r24): 3 of 30 in each revision and 5 of 20 in the
   control draw (4 in revision 3). Six are at release 1.1's survivor sites,
-  and 31, 29 and 108 are new draws in logic that the gating left as it was.
+  and 31 (revision 1 in r23 only), 29 and 108 are new draws in logic that
+  the gating left as it was.
   Run through the twelve bench runs with every output port compared at
   every edge, only 106 changed a port, by ending a run 2 core cycles later,
   a latency that the interface leaves free. Mutant 12 inverts the clock of
