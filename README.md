@@ -27,11 +27,12 @@ nsss-eco` at the release bars with every own check passing, the wait-power
 check included (wait 0.078 of the active window). Revision 3's sign-off in
 that run was killed by the kernel when three sign-offs side by side ran
 the host out of memory, so `make release` failed. The same command, run
-again alone on the same build, gave `SIGNOFF PASS nsss-r3` at the release
+again on the same build beside revision 2's sign-off, gave `SIGNOFF PASS nsss-r3` at the release
 bars, and revision 3's own checks passed. All three revisions thus passed
 from one commit and one build, but not in one `make release`, so the
 release is not declared. Commit 65e06fd keeps revision 3's sign-off behind
-revision 1's, and the release is one run of that commit away. The layouts
+revision 1's, and the release needs one `make release` of a commit that
+includes it. The layouts
 are byte for byte those of development run r23
 (`runs/r23_gated_signoff.rst`).
 
