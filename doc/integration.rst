@@ -21,10 +21,11 @@ revisions also signed off but with another layout from detailed placement
 on (``runs/r16_second_host.rst``). Run r19 made release 1.1 from commit
 d9b70b7 on the same host as r15: revisions 1 and 2 with 910 spare cells,
 and revision 3 from revision 2 by metal only. The released views are
-r19's, and r15's for release 1.0. Runs r23 and r24 built the clock-gated
-design of release 1.2 (commits 1a21e4d and ab18aed) with byte-for-byte the
-same databases, and r24's views were built and read back, but release 1.2
-is not made (``runs/r24_release.rst``). Run r10 made both
+r19's, and r15's for release 1.0. Run r25 made release 1.2, the
+clock-gated design, from commit 77a5e84 on the same host, with the same
+final databases as the development run r23 and the release run r24 of
+ab18aed, which failed for memory. Release 1.2's views are r25's
+(``runs/r25_release.rst``). Run r10 made both
 revisions from commit 59aa206 with an earlier grid (M7 straps every
 20.48 um) and tree. The outline, pins and macros are the same, and figures
 marked r10 come from that layout. A few figures were measured only on run
@@ -69,11 +70,10 @@ and resized 3 hold buffers.
      - ``build/nsss_r3/handoff/``
    * - sign-off
      - SIGNOFF PASS in r15, r13, r12 and r10, release 1.0 in r15, release
-       1.1 in r19; the gated design at the release bars in r24
-     - SIGNOFF PASS in r15 and r13, release 1.0 in r15, release 1.1 in r19;
-       the gated design at the release bars in r24
-     - release 1.1 in r19; the gated design at the release bars in r24's
-       repeat of its sign-off
+       1.1 in r19, release 1.2 in r25
+     - SIGNOFF PASS in r15 and r13, release 1.0 in r15, release 1.1 in r19,
+       release 1.2 in r25
+     - release 1.1 in r19, release 1.2 in r25
 
 The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
 868.05 ps so that it is never slower.
@@ -421,8 +421,8 @@ Release 1.2 gates the core clock of every datapath unit and clocks each
 SRAM from its owner's gated branch, so in the wait and in idle only the
 clock ports' own registers (about 1,100 flip-flops), the root of the tree
 and the leakage remain. The figures below are from development run r23
-(commit 1a21e4d, final layouts, sign-off's SPEF). Release run r24 repeated
-its layouts byte for byte and read the same figures.
+(commit 1a21e4d, final layouts, sign-off's SPEF). Release runs r24 and r25
+repeated its final databases byte for byte and read the same figures.
 
 .. list-table::
    :header-rows: 1

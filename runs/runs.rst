@@ -236,3 +236,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router) for every revision; drc and routing pass for all three
      - r23's databases byte for byte; wait 0.078 of active (own check, all three)
+   * - r25 (release 1.2: make release at 10 threads on a clean clone, then make handoff)
+     - 77a5e84
+     - GDS of revisions 1, 2 and 3: SIGNOFF PASS nsss, nsss-eco and nsss-r3 at the release bars; make release rc 0
+     - revision 1 +43.8 / 0 (sign-off); revisions 2 and 3 +7.7 / 0 at 868.05 ps
+     - +6.7 at FF (all three)
+     - +7.7, 0 (revision 1, own figures on sign-off's SPEF)
+     - 0
+     - 0 (router) for every revision; drc and routing pass for all three
+     - r24's final databases byte for byte; wait 0.078 of active (own check, all three)

@@ -189,9 +189,12 @@ sign-off passed every check but the frozen one, which failed on release
 and the comparison pass on r23's layouts. In release run r24 of that
 commit the route was clean at its first attempt and the layout was r23's
 byte for byte. Its sign-off there was killed for memory, and repeated on
-the same build it passed at the release bars (``SIGNOFF PASS nsss-r3``, 30
-passed), so revision 3 of release 1.2 waits only for one whole ``make
-release`` (``runs/r24_release.rst``).
+the same build it passed at the release bars (``runs/r24_release.rst``).
+Release 1.2 was made in run r25 (commit 77a5e84), where ``make release``
+gave ``SIGNOFF PASS nsss-r3`` (30 passed) with the same layout, the route
+clean at its first attempt, the comparison and the frozen check passing,
+and every own check of revision 3 passing. Its record is
+``runs/r25_r3_record.txt`` (``runs/r25_release.rst``).
 
 Revision 3 was signed off in release 1.1 (run r19, ``runs/r19_release.rst``):
 ``signoff run signoff/nsss_r3.toml --release`` gave ``SIGNOFF PASS

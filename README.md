@@ -11,33 +11,29 @@ on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
 `core_clk` at 1105.92 MHz (revision 1) or 1152 MHz (revision 2, a timing
 ECO) and `axi_clk` at half of it.
 
-![placement by unit, runs r23 and r24](runs/layout_placement.png)
+![placement by unit, run r25](runs/layout_placement.png)
 
-**Release 1.2 (clock gating for the wait between occurrences) is not
-signed off.** Its RTL gates the core clock of every datapath unit (the
+**Release 1.2 (clock gating for the wait between occurrences) is signed
+off at commit 77a5e84** (run r25, `runs/r25_release.rst`). One `make
+release NUM_THREADS=10` from a clean clone of that commit on an empty
+build folder gave `SIGNOFF PASS nsss` (revision 1, 1105.92 MHz), `SIGNOFF
+PASS nsss-eco` (revision 2, 1152 MHz) and `SIGNOFF PASS nsss-r3` (revision
+3, at revision 2's clocks) at the release bars with the lock compared, and
+every own check passed for all three, the wait-power check and the clock
+polarity check included. `make handoff` then read back the views of the
+three revisions. The RTL gates the core clock of every datapath unit (the
 input's rotation, the FFT, the RE buffers, the broadcast, each lane, the
 energy unit, each bank slice and the peak unit), with every SRAM on its
 owner's gated branch (specification and plan, "Clock gating"). Run r20
-measured release 1.1 with the new wait-power check and found the standard
+measured release 1.1 with the wait-power check and found the standard
 cells drawing 0.554 of a busy occurrence's power in a wait inside a run
-(`runs/r20_wait_power_baseline.rst`). The release run r24, `make release
-NUM_THREADS=10` on a clean clone of commit ab18aed
-(`runs/r24_release.rst`), gave `SIGNOFF PASS nsss` and `SIGNOFF PASS
-nsss-eco` at the release bars with every own check passing, the wait-power
-check included (wait 0.078 of the active window). Revision 3's sign-off in
-that run was killed by the kernel when three sign-offs side by side ran
-the host out of memory, so `make release` failed. The same command, run
-again on the same build beside revision 2's sign-off, gave `SIGNOFF PASS nsss-r3` at the release
-bars, and revision 3's own checks passed. All three revisions thus passed
-from one commit and one build, but not in one `make release`, so the
-release is not declared. Commit 65e06fd keeps revision 3's sign-off behind
-revision 1's, and the release needs one `make release` of a commit that
-includes it. The layouts
-are byte for byte those of development run r23
-(`runs/r23_gated_signoff.rst`).
+(`runs/r20_wait_power_baseline.rst`). In release 1.2 they draw 0.078. The
+final databases are byte for byte those of runs r23 and r24
+(`runs/r23_gated_signoff.rst`, `runs/r24_release.rst`). The released
+databases and views are r25's, from the build host.
 
-**Release 1.1 is signed off at commit d9b70b7** (run r19,
-`runs/r19_release.rst`). One `make release NUM_THREADS=10`, which is
+Release 1.1 (commit d9b70b7, run r19, `runs/r19_release.rst`) is the
+release before it. One `make release NUM_THREADS=10`, which is
 `make signoff` with `--release` on every sign-off, from a clean clone of
 that commit on an empty build folder, gave `SIGNOFF PASS nsss` (revision 1,
 1105.92 MHz), `SIGNOFF PASS nsss-eco` (revision 2, 1152 MHz) and `SIGNOFF
@@ -50,8 +46,8 @@ handoff` built the views of the three revisions on r19, and each set
 passed its read-back checks. The released databases and views are r19's,
 from the build host.
 
-Release 1.0 (commit f6805a2, run r15, `runs/r15_release.rst`) is the
-release before it. It has revisions 1 and 2 without spare cells, and it
+Release 1.0 (commit f6805a2, run r15, `runs/r15_release.rst`) came
+before release 1.1. It has revisions 1 and 2 without spare cells, and it
 stays buildable from its commit. It was repeated on a second host (run
 r16, `runs/r16_second_host.rst`): both revisions signed off with every own
 check passing, but with another layout, since the builds part at detailed
@@ -63,14 +59,13 @@ parted from r17's.
 
 ## Targets and results
 
-Release 1.2's figures are from release run r24 at ab18aed on the build
-host (`runs/r24_release.rst`), with revision 3's sign-off from its repeat
-on the same build. They are the same as those of development run r23,
-whose layouts r24 repeated byte for byte, and `runs/signoff.csv` holds
-r23's `--record` figures. Beside them are release 1.1's from r19 and r20.
-Release 1.2 is not declared, since `make release` itself failed.
+Release 1.2's figures are from release run r25 at commit 77a5e84 on the
+build host (`runs/r25_release.rst`): sign-off's at the release bars and
+the own checks'. They are the same as those of runs r23 and r24, and
+`runs/signoff.csv` holds r23's `--record` figures. Beside them are release
+1.1's from r19 and r20.
 
-| target | specification | revision 1 (904.22 ps), r24 | revision 2 (868.05 ps), r24 | revision 3 (868.05 ps), r24 |
+| target | specification | revision 1 (904.22 ps), r25 | revision 2 (868.05 ps), r25 | revision 3 (868.05 ps), r25 |
 |---|---|---|---|---|
 | setup at SS, OCV, extracted | no violation | +43.8 ps | +7.7 ps (reserve 5 ps) | +7.7 ps |
 | hold at SS, TT and FF, both modes | no violation | +6.7 ps (FF) | +6.7 ps (FF, reserve 5 ps) | +6.7 ps (FF) |
@@ -170,50 +165,45 @@ Closed, at the commits after 7edddaa:
 - Revision 3's DEF comparison expects exactly the change and stops `make`
   on a difference (`eco/r3/README.rst`).
 - A goal on standard-cell energy per core cycle in each configuration, at
-  release 1.1's figure. In r23 and r24 all three meet it with a fifth to spare
+  release 1.1's figure. In r23, r24 and r25 all three meet it with a fifth to spare
   (39.09 against 49.355 pJ in revision 1).
 - The closure and the ECO rounds retry a detailed route that stops on
   DRT-1231 in a reroute step of their own, from the database written before
   the route, with the wires of the named pin's nets destroyed (1a21e4d). In
-  r23 and r24 the closure stopped once and its reroute ended with 0
+  r23, r24 and r25 the closure stopped once and its reroute ended with 0
   violations.
-- All three revisions of the gated design pass sign-off at the release
-  bars on one build of ab18aed (r24), revisions 1 and 2 in its `make
-  release` and revision 3 in a repeat of its sign-off on the same build,
-  with every own check passing, the reserve of 5 ps at 868.05 ps (+7.7 ps
-  setup, +6.7 ps hold) and both ECO rounds changing nothing. The record
-  check found every figure as r23 recorded it, and release 1.1's
-  `[[retimed]]` entries passed the rtl check at the release bars.
+- Release 1.2 itself (r25, 77a5e84): one `make release` gave SIGNOFF PASS
+  for all three revisions at the release bars, with every own check
+  passing, the reserve of 5 ps at 868.05 ps (+7.7 ps setup, +6.7 ps hold)
+  and both ECO rounds changing nothing, and `make handoff` read back the
+  views of all three. The record check found every figure as r23 recorded
+  it. In r24 (ab18aed) the kernel had killed revision 3's sign-off for
+  memory beside the two others, so r25's commit keeps revision 3's
+  sign-off behind revision 1's under a file lock (65e06fd), and r25 peaked
+  at 33.5 GB of the host's 47 GB.
 - Revision 3's frozen exceptions name the gated base's spare flip-flop
   (`spare_c6_sdfh`) and the three patch inputs wired on M5 in revision 2
   (ab18aed). Its mask set stays M1 to M5 with V1 to V4, as in release 1.1,
   since no buffered copy of those inputs is free of M5 on the gated base.
-- After the release run's commit: the clock polarity check (a5a1253), and
-  a file lock in `make signoff` that keeps revision 3's sign-off behind
-  revision 1's (65e06fd).
+- The clock polarity check (a5a1253), in `make signoff` for every
+  revision and with a failing self-test in `make ci`.
 
-Open:
-
-- Release 1.2 is not made. In r24, `make release` failed because the
-  kernel killed revision 3's sign-off for memory (10.2 GB resident, beside
-  revisions 1 and 2's sign-offs). The repeat passed, but the release
-  requires one `make release`, and no run of 65e06fd, which keeps revision
-  3's sign-off behind revision 1's, has been made.
-- In r24's rtl checks, 1,017 of 36,086 points of revisions 1 and 2 and
-  1,202 of 36,024 of revision 3 rest on random cycles, and revision 3's
-  check noted SRAM data inputs behind `[[retimed]]` that the random cycles
-  never changed (a note, not a failure).
+Open: nothing is pending. In r25's rtl checks, 1,017 of 36,086 compare
+points of revisions 1 and 2 and 1,016 of 36,088 of revision 3 rest on
+random cycles (a note of the check, not a failure).
 
 Weaknesses found and left:
 
 - `core_clk`'s register arrival spread at FF is 36.7 ps against release
   1.1's 37 ps, and the worst clock slew (56.3 ps at SS, at
   `clkbuf_leaf_29_axi_clk_regs/A`) is over the closure's own 55 ps margin,
-  though inside the 60 ps limit (r23, r24).
-- Mutants that survive (r23, r24): 3 of 30 in each revision and 5 of 20 in the
-  control draw (4 in revision 3). Six are at release 1.1's survivor sites,
-  and 31 (revision 1 in r23 only), 29 and 108 are new draws in logic that
-  the gating left as it was.
+  though inside the 60 ps limit (r23, r24, r25).
+- Mutants that survive (r23, r24, r25): 3 of 30 in each revision and 5 of
+  20 in the control draw (4 in revision 3). Six are at release 1.1's
+  survivor sites, and 31, 29 and 108 are new draws in logic that the
+  gating left as it was. Whether 29 or 31 is drawn depends on whether the
+  proof that 29 changes no output ends in time (31 in revision 1 of r23
+  and in revision 2 of r25).
   Run through the twelve bench runs with every output port compared at
   every edge, only 106 changed a port, by ending a run 2 core cycles later,
   a latency that the interface leaves free. Mutant 12 inverts the clock of
@@ -222,7 +212,7 @@ Weaknesses found and left:
   stays alive in sign-off's draw. The clock polarity check (`make
   clock-polarity`, added after ab18aed) fails any layout whose gate or
   register clock passes an inverter, and it passes all three revisions of
-  r23 (28 gates, 11,774 flip-flops and 12 SRAM clock pins each). Causes
+  r23 and r25 (28 gates, 11,774 flip-flops and 12 SRAM clock pins each). Causes
   are in `runs/r23_gated_signoff.rst`.
 - The wait and idle still draw 3.4 mW of standard cells, of which the root
   of the tree was 1.86 mW on r21's routed layout. The SRAMs' estimate of
