@@ -98,6 +98,18 @@ module nsss #(
   logic [15:0]      dropped_count;
   logic [3:0][31:0] candidates;
 
+  // Core trunk clock, gated above every unit gate that is closed in the wait
+  logic                 core_trunk_clk;
+  logic                 input_request;
+  logic                 fft_request;
+  logic                 buffer_request;
+  logic                 broadcast_request;
+  logic [NUM_LANES-1:0] lane_request;
+  logic                 energy_request;
+  logic [7:0]           bank_request;
+  logic                 peak_request;
+  logic                 control_request;
+
   // Front end
   logic        run_start;
   logic        run_abort;
@@ -121,6 +133,7 @@ module nsss #(
 
   nsss_input u_input (
     .clk           (core_clk),
+    .gate_clk      (core_trunk_clk),
     .rst           (core_rst),
     .rst_early     (core_rst_early),
     .scan_en       (scan_en),
@@ -138,11 +151,12 @@ module nsss #(
     .sample_point  (sample_point),
     .sample_symbol (sample_symbol),
     .sample_last   (sample_last),
-    .sample_data   (sample_data)
+    .sample_data   (sample_data),
+    .clock_request (input_request)
   );
 
   nsss_fft u_fft (
-    .clk           (core_clk),
+    .clk           (core_trunk_clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
     .run_start     (run_start),
@@ -157,11 +171,12 @@ module nsss #(
     .re_wr_en      (re_wr_en),
     .re_wr_addr    (re_wr_addr),
     .re_wr_data    (re_wr_data),
-    .re_wr_last    (re_wr_last)
+    .re_wr_last    (re_wr_last),
+    .clock_request (fft_request)
   );
 
   nsss_re_buffer u_re_buffer (
-    .clk           (core_clk),
+    .clk           (core_trunk_clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
     .run_start     (run_start),
@@ -176,7 +191,8 @@ module nsss #(
     .re_rd_pending (re_rd_pending),
     .re_rd_data    (re_rd_data),
     .occ_release   (occ_release),
-    .occ_ready     (occ_ready)
+    .occ_ready     (occ_ready),
+    .clock_request (buffer_request)
   );
 
   // RE broadcast and lanes
@@ -195,15 +211,16 @@ module nsss #(
   nsss_broadcast #(
     .NUM_LANES (NUM_LANES)
   ) u_broadcast (
-    .clk       (core_clk),
-    .rst       (datapath_rst),
-    .scan_en   (scan_en),
-    .in_valid  (broadcast_valid),
-    .in_index  (broadcast_index),
-    .in_data   (re_rd_data),
-    .out_valid (lane_re_valid),
-    .out_index (lane_re_index),
-    .out_data  (lane_re_data)
+    .clk           (core_trunk_clk),
+    .rst           (datapath_rst),
+    .scan_en       (scan_en),
+    .in_valid      (broadcast_valid),
+    .in_index      (broadcast_index),
+    .in_data       (re_rd_data),
+    .out_valid     (lane_re_valid),
+    .out_index     (lane_re_index),
+    .out_data      (lane_re_data),
+    .clock_request (broadcast_request)
   );
 
   // Lane i + 1 shifts into lane i, lane 0 into the energy unit
@@ -211,7 +228,7 @@ module nsss #(
 
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
     nsss_lane u_lane (
-      .clk           (core_clk),
+      .clk           (core_trunk_clk),
       .rst           (datapath_rst),
       .scan_en       (scan_en),
       .re_valid      (lane_re_valid[i]),
@@ -222,7 +239,8 @@ module nsss #(
       .shadow_shift  (shadow_shift),
       .chain_in      (chain[i + 1]),
       .chain_out     (chain[i]),
-      .shadow_loaded (shadow_loaded[i])
+      .shadow_loaded (shadow_loaded[i]),
+      .clock_request (lane_request[i])
     );
   end
 
@@ -253,7 +271,7 @@ module nsss #(
   logic [7:0][63:0] bank_rd_data;
 
   nsss_energy u_energy (
-    .clk            (core_clk),
+    .clk            (core_trunk_clk),
     .rst            (datapath_rst),
     .scan_en        (scan_en),
     .sum_valid      (sum_valid),
@@ -270,14 +288,15 @@ module nsss #(
     .en_field       (en_field),
     .en_first       (en_first),
     .en_group_last  (en_group_last),
-    .en_occ_last    (en_occ_last)
+    .en_occ_last    (en_occ_last),
+    .clock_request  (energy_request)
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_bank
     nsss_bank #(
       .BANK_INDEX (i)
     ) u_bank (
-      .clk           (core_clk),
+      .clk           (core_trunk_clk),
       .rst           (datapath_rst),
       .scan_en       (scan_en),
       .en_valid      (en_valid),
@@ -291,7 +310,8 @@ module nsss #(
       .rd_row        (bank_rd_row),
       .rd_pending    (bank_rd_pending[i]),
       .rd_data       (bank_rd_data[i]),
-      .occ_written   (occ_written[i])
+      .occ_written   (occ_written[i]),
+      .clock_request (bank_request[i])
     );
   end
 
@@ -303,16 +323,17 @@ module nsss #(
   logic        peak_done;
 
   nsss_peak u_peak (
-    .clk       (core_clk),
-    .rst       (datapath_rst),
-    .scan_en   (scan_en),
-    .start     (peak_start),
-    .threshold (cfg_threshold),
-    .rd_data   (peak_rd_data),
-    .rd_en     (peak_rd_en),
-    .rd_word   (peak_rd_word),
-    .done      (peak_done),
-    .candidate (candidates)
+    .clk           (core_trunk_clk),
+    .rst           (datapath_rst),
+    .scan_en       (scan_en),
+    .start         (peak_start),
+    .threshold     (cfg_threshold),
+    .rd_data       (peak_rd_data),
+    .rd_en         (peak_rd_en),
+    .rd_word       (peak_rd_word),
+    .done          (peak_done),
+    .candidate     (candidates),
+    .clock_request (peak_request)
   );
 
   // Sequencing and registers
@@ -320,8 +341,10 @@ module nsss #(
     .NUM_LANES (NUM_LANES)
   ) u_control (
     .clk                 (core_clk),
+    .gate_clk            (core_trunk_clk),
     .rst                 (core_rst),
     .axi_in_reset        (axi_rst),
+    .scan_en             (scan_en),
     .start_req           (start_req),
     .start_ack           (start_ack),
     .done_req            (done_req),
@@ -366,7 +389,23 @@ module nsss #(
     .peak_rd_word        (peak_rd_word),
     .peak_rd_data        (peak_rd_data),
     .peak_done           (peak_done),
-    .datapath_rst        (datapath_rst)
+    .datapath_rst        (datapath_rst),
+    .clock_request       (control_request)
+  );
+
+  // The trunk gate opens whenever one of the gates below it may open. Each
+  // request is that gate's own enable with its resets and flushes.
+  logic core_trunk_open;
+
+  assign core_trunk_open = input_request | fft_request | buffer_request | broadcast_request | (|lane_request) |
+                           energy_request | (|bank_request) | peak_request | control_request;
+
+  nsss_clock_gate u_core_trunk_gate (
+    .clk     (core_clk),
+    .enable  (core_trunk_open),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .gclk    (core_trunk_clk)
   );
 
   nsss_regs u_regs (

@@ -20,7 +20,8 @@ module nsss_bank #(
   input  logic [7:0]  rd_row,
   input  logic        rd_pending,
   output logic [63:0] rd_data,
-  output logic        occ_written
+  output logic        occ_written,
+  output logic        clock_request
 );
 
   // Bank clock, open from an energy of this bank or a read request until the
@@ -38,6 +39,9 @@ module nsss_bank #(
   assign en_here = en_valid && en_word[10:8] == 3'(BANK_INDEX);
   assign bank_open = en_here || rd_en || rd_pending || in_valid || hold_valid || add_valid || last_before ||
                      pending_valid || occ_written;
+
+  // Trunk gate's share, the same open condition as this gate's enable
+  assign clock_request = bank_open || rst;
 
   nsss_clock_gate u_bank_gate (
     .clk     (clk),

@@ -10,7 +10,8 @@ module nsss_broadcast #(
   input  logic [31:0]                      in_data,
   output logic [NUM_LANES-1:0]             out_valid,
   output logic [NUM_LANES-1:0][7:0]        out_index,
-  output logic [NUM_LANES-1:0][31:0]       out_data
+  output logic [NUM_LANES-1:0][31:0]       out_data,
+  output logic                             clock_request
 );
 
   // Broadcast clock, open while an RE is in either stage
@@ -20,6 +21,9 @@ module nsss_broadcast #(
   logic                 broadcast_open;
 
   assign broadcast_open = in_valid || shared_valid || copy_valid != '0;
+
+  // Trunk gate's share, the same open condition as this gate's enable
+  assign clock_request = broadcast_open || rst;
 
   nsss_clock_gate u_broadcast_gate (
     .clk     (clk),

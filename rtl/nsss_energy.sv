@@ -23,7 +23,8 @@ module nsss_energy (
   output logic [1:0]  en_field,
   output logic        en_first,
   output logic        en_group_last,
-  output logic        en_occ_last
+  output logic        en_occ_last,
+  output logic        clock_request
 );
 
   localparam int LATENCY = 11;
@@ -40,6 +41,9 @@ module nsss_energy (
   end
 
   assign energy_open = sum_valid || stage_valid != '0;
+
+  // Trunk gate's share, the same open condition as this gate's enable
+  assign clock_request = energy_open || rst;
 
   nsss_clock_gate u_energy_gate (
     .clk     (clk),

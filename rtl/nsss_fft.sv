@@ -22,7 +22,8 @@ module nsss_fft
   output logic        re_wr_en,
   output logic [7:0]  re_wr_addr,
   output logic [31:0] re_wr_data,
-  output logic        re_wr_last
+  output logic        re_wr_last,
+  output logic        clock_request
 );
 
   typedef enum logic [1:0] {
@@ -52,6 +53,9 @@ module nsss_fft
 
   assign fft_open = sample_valid || state != LOAD || pipe_valid != 5'd0 || bin_valid != 2'd0 ||
                     re_wr_en || store_release;
+
+  // Trunk gate's share, the same open condition as this gate's enable
+  assign clock_request = fft_open || rst || flush;
 
   nsss_clock_gate u_fft_gate (
     .clk     (clk),

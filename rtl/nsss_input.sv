@@ -6,6 +6,7 @@ module nsss_input
   import nsss_tables_pkg::*;
 (
   input  logic        clk,
+  input  logic        gate_clk,
   input  logic        rst,
   input  logic        rst_early,
   input  logic        scan_en,
@@ -26,7 +27,8 @@ module nsss_input
   output logic [6:0]  sample_point,
   output logic [3:0]  sample_symbol,
   output logic        sample_last,
-  output logic [27:0] sample_data
+  output logic [27:0] sample_data,
+  output logic        clock_request
 );
 
   typedef struct packed {
@@ -274,8 +276,11 @@ module nsss_input
 
   assign rotate_open = in_frame || skid_count != 2'd0 || rotate_valid != 4'd0;
 
+  // Trunk gate's share
+  assign clock_request = rotate_open || rst || flush;
+
   nsss_clock_gate u_rotate_gate (
-    .clk     (clk),
+    .clk     (gate_clk),
     .enable  (rotate_open),
     .rst     (rst || flush),
     .scan_en (scan_en),

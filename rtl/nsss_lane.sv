@@ -21,7 +21,8 @@ module nsss_lane
   input  logic        shadow_shift,
   input  logic [35:0] chain_in,
   output logic [35:0] chain_out,
-  output logic        shadow_loaded
+  output logic        shadow_loaded,
+  output logic        clock_request
 );
 
   /* verilator lint_off UNUSEDPARAM */
@@ -342,6 +343,9 @@ module nsss_lane
       shadow_loaded <= shadow_load;
     end
   end
+
+  // Trunk gate's share, both gates' open conditions
+  assign clock_request = lane_open || shadow_shift || rst;
 
   nsss_clock_gate u_shadow_gate (
     .clk     (clk),

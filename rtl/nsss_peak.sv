@@ -13,7 +13,8 @@ module nsss_peak (
   output logic             rd_en,
   output logic [10:0]      rd_word,
   output logic             done,
-  output logic [3:0][31:0] candidate
+  output logic [3:0][31:0] candidate,
+  output logic        clock_request
 );
 
   localparam logic [10:0] LAST_WORD = 11'd2015;
@@ -28,6 +29,9 @@ module nsss_peak (
   logic                    peak_open;
 
   assign peak_open = start || reading || rd_en || arrival != '0 || field_valid || done;
+
+  // Trunk gate's share, the same open condition as this gate's enable
+  assign clock_request = peak_open || rst;
 
   nsss_clock_gate u_peak_gate (
     .clk     (clk),

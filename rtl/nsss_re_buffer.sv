@@ -20,7 +20,8 @@ module nsss_re_buffer (
   input  logic        re_rd_pending,
   output logic [31:0] re_rd_data,
   input  logic        occ_release,
-  output logic        occ_ready
+  output logic        occ_ready,
+  output logic        clock_request
 );
 
   // Buffer clock, open for a write, for a read until its data has been
@@ -30,6 +31,9 @@ module nsss_re_buffer (
   logic buffer_open;
 
   assign buffer_open = re_wr_en || re_rd_en || re_rd_pending || occ_release;
+
+  // Trunk gate's share, the same open condition as this gate's enable
+  assign clock_request = buffer_open || rst || run_start || run_abort;
 
   nsss_clock_gate u_buffer_gate (
     .clk     (clk),

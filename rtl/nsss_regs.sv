@@ -4,7 +4,9 @@
 // valid then tells in the next cycle whether the pulse really met a valid, and only
 // then does the transfer take effect. Responses come three cycles after the handshake.
 // Runs, results and energy readback are exchanged with nsss_control through
-// four-phase level handshakes.
+// four-phase level handshakes. The port side stays on the free clock; the registers
+// that hold between accesses sit behind a hold gate, and a trunk gate above it and the
+// field gates stops the whole gated tree between accesses.
 module nsss_regs (
   input  logic             clk,
   input  logic             rst,
@@ -254,6 +256,8 @@ module nsss_regs (
   end
 
   // Configuration registers, each clocked only when it is written
+  logic trunk_clk;
+  logic hold_clk;
   logic occurrences_clk;
   logic threshold_clk;
   logic energy_shift_clk;
@@ -261,16 +265,16 @@ module nsss_regs (
   logic [3:0] doppler_step_clk;
 
   nsss_clock_gate u_occurrences_gate (
-    .clk(clk), .enable(write_occurrences), .rst(rst), .scan_en(scan_en), .gclk(occurrences_clk)
+    .clk(trunk_clk), .enable(write_occurrences), .rst(rst), .scan_en(scan_en), .gclk(occurrences_clk)
   );
   nsss_clock_gate u_threshold_gate (
-    .clk(clk), .enable(write_threshold), .rst(rst), .scan_en(scan_en), .gclk(threshold_clk)
+    .clk(trunk_clk), .enable(write_threshold), .rst(rst), .scan_en(scan_en), .gclk(threshold_clk)
   );
   nsss_clock_gate u_energy_shift_gate (
-    .clk(clk), .enable(write_energy_shift), .rst(rst), .scan_en(scan_en), .gclk(energy_shift_clk)
+    .clk(trunk_clk), .enable(write_energy_shift), .rst(rst), .scan_en(scan_en), .gclk(energy_shift_clk)
   );
   nsss_clock_gate u_energy_addr_gate (
-    .clk(clk), .enable(write_energy_addr), .rst(rst), .scan_en(scan_en), .gclk(energy_addr_clk)
+    .clk(trunk_clk), .enable(write_energy_addr), .rst(rst), .scan_en(scan_en), .gclk(energy_addr_clk)
   );
 
   always_ff @(posedge occurrences_clk) begin
@@ -305,7 +309,7 @@ module nsss_regs (
     logic [15:0] step;
 
     nsss_clock_gate u_gate (
-      .clk(clk), .enable(write_doppler_step[i]), .rst(rst), .scan_en(scan_en),
+      .clk(trunk_clk), .enable(write_doppler_step[i]), .rst(rst), .scan_en(scan_en),
       .gclk(doppler_step_clk[i])
     );
 
@@ -324,27 +328,53 @@ module nsss_regs (
   assign cfg_energy_shift = energy_shift;
   assign cfg_doppler_step = doppler_step;
 
-  always_ff @(posedge clk) begin
+  // Registers that hold between accesses
+  logic             irq_enable_next;
+  logic             start_req_next;
+  logic             done_ack_next;
+  logic [3:0][31:0] candidate_next;
+  logic             busy_next;
+  logic             done_next;
+  logic             aborted_next;
+  logic             start_seen;
+  logic             counters_live;
+  logic             start_seen_next;
+  logic             counters_live_next;
+  logic             counters_differ;
+  logic [15:0]      dropped_copy_next;
+  logic [6:0]       progress_copy_next;
+  logic [15:0]      cycles_copy_next;
+  logic [15:0]      interval_copy_next;
+  logic             rb_wanted;
+  logic             rb_req_next;
+  logic             rb_wanted_next;
+  logic             energy_ready_next;
+  logic [31:0]      energy_lo_next;
+  logic [31:0]      energy_hi_next;
+  logic [10:0]      rb_word_next;
+
+  always_comb begin
+    irq_enable_next = irq_enable;
     if (rst)
-      irq_enable <= 1'b0;
+      irq_enable_next = 1'b0;
     else if (write_ok && write_word == ADDR_CONTROL && w_strb[0])
-      irq_enable <= w_data[1];
+      irq_enable_next = w_data[1];
   end
 
   // Run start
   logic done_fire;
   logic done_effect;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start_req <= 1'b0;
-    end else if (core_resetting) begin
-      start_req <= 1'b0;
-    end else if (start_fire) begin
-      start_req <= 1'b1;
-    end else if (start_ack) begin
-      start_req <= 1'b0;
-    end
+  always_comb begin
+    start_req_next = start_req;
+    if (rst)
+      start_req_next = 1'b0;
+    else if (core_resetting)
+      start_req_next = 1'b0;
+    else if (start_fire)
+      start_req_next = 1'b1;
+    else if (start_ack)
+      start_req_next = 1'b0;
   end
 
   // Run end, held back while the previous packet is still on the stream. A core
@@ -352,126 +382,214 @@ module nsss_regs (
   assign done_fire = done_req & ~done_ack & ~m_axis_tvalid & ~core_resetting;
   assign done_effect = done_fire & busy;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    done_ack_next = done_ack;
     if (rst)
-      done_ack <= 1'b0;
+      done_ack_next = 1'b0;
     else if (done_fire)
-      done_ack <= 1'b1;
+      done_ack_next = 1'b1;
     else if (!done_req)
-      done_ack <= 1'b0;
+      done_ack_next = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    candidate_next = candidate;
     if (rst)
-      candidate <= '0;
+      candidate_next = '0;
     else if (done_effect)
-      candidate <= candidates;
+      candidate_next = candidates;
   end
 
   // Status bits; a hardware set wins over a W1C in the same cycle
-  always_ff @(posedge clk) begin
+  always_comb begin
+    busy_next = busy;
+    done_next = done;
+    aborted_next = aborted;
     if (rst) begin
-      busy <= 1'b0;
-      done <= 1'b0;
-      aborted <= 1'b0;
+      busy_next = 1'b0;
+      done_next = 1'b0;
+      aborted_next = 1'b0;
     end else begin
       if (core_resetting)
-        busy <= 1'b0;
+        busy_next = 1'b0;
       else if (start_fire)
-        busy <= 1'b1;
+        busy_next = 1'b1;
       else if (done_effect)
-        busy <= 1'b0;
+        busy_next = 1'b0;
 
       if (done_effect)
-        done <= 1'b1;
+        done_next = 1'b1;
       else if (start_fire || clear_done)
-        done <= 1'b0;
+        done_next = 1'b0;
 
       // A start that races with the core entering reset is reported as aborted
       if (core_resetting && (busy || start_fire))
-        aborted <= 1'b1;
+        aborted_next = 1'b1;
       else if (start_fire || clear_aborted)
-        aborted <= 1'b0;
+        aborted_next = 1'b0;
     end
   end
 
   // Copies of the core counters, so that a core reset leaves them readable. They
   // follow the core from two cycles after the start acknowledge, by which time the
-  // control and the front end have cleared their counters for the new run.
-  logic start_seen;
-  logic counters_live;
-
-  always_ff @(posedge clk) begin
+  // control and the front end have cleared their counters for the new run. A copy
+  // is loaded only when a counter differs from it, so that the copies hold in the wait.
+  always_comb begin
+    start_seen_next = start_seen;
+    counters_live_next = counters_live;
     if (rst) begin
-      start_seen <= 1'b0;
-      counters_live <= 1'b0;
+      start_seen_next = 1'b0;
+      counters_live_next = 1'b0;
     end else begin
       if (start_fire)
-        start_seen <= 1'b0;
+        start_seen_next = 1'b0;
       else if (start_req && start_ack)
-        start_seen <= 1'b1;
-      counters_live <= start_seen & busy & ~start_fire;
+        start_seen_next = 1'b1;
+      counters_live_next = start_seen & busy & ~start_fire;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign counters_differ = {dropped_count, progress, occurrence_cycles, occurrence_interval}
+                        != {dropped_copy, progress_copy, cycles_copy, interval_copy};
+
+  always_comb begin
+    dropped_copy_next = dropped_copy;
+    progress_copy_next = progress_copy;
+    cycles_copy_next = cycles_copy;
+    interval_copy_next = interval_copy;
     if (rst || start_fire) begin
-      dropped_copy <= 16'd0;
-      progress_copy <= 7'd0;
-      cycles_copy <= 16'd0;
-      interval_copy <= 16'd0;
-    end else if (counters_live && busy && !core_resetting) begin
-      dropped_copy <= dropped_count;
-      progress_copy <= progress;
-      cycles_copy <= occurrence_cycles;
-      interval_copy <= occurrence_interval;
+      dropped_copy_next = 16'd0;
+      progress_copy_next = 7'd0;
+      cycles_copy_next = 16'd0;
+      interval_copy_next = 16'd0;
+    end else if (counters_live && busy && !core_resetting && counters_differ) begin
+      dropped_copy_next = dropped_count;
+      progress_copy_next = progress;
+      cycles_copy_next = occurrence_cycles;
+      interval_copy_next = occurrence_interval;
     end
   end
 
   // Energy readback; a request still in flight is completed before the next. A core
   // reset cancels a readback that has not finished, so ENERGY_READY stays 0 until
   // ENERGY_ADDR is written again.
-  logic rb_wanted;
-
-  always_ff @(posedge clk) begin
+  always_comb begin
+    rb_req_next = rb_req;
+    rb_wanted_next = rb_wanted;
+    energy_ready_next = energy_ready;
     if (rst) begin
-      rb_req <= 1'b0;
-      rb_wanted <= 1'b0;
-      energy_ready <= 1'b0;
+      rb_req_next = 1'b0;
+      rb_wanted_next = 1'b0;
+      energy_ready_next = 1'b0;
     end else begin
       if (write_energy_addr) begin
-        rb_wanted <= 1'b1;
-        energy_ready <= 1'b0;
+        rb_wanted_next = 1'b1;
+        energy_ready_next = 1'b0;
       end
 
       if (core_resetting) begin
-        rb_req <= 1'b0;
-        rb_wanted <= 1'b0;
+        rb_req_next = 1'b0;
+        rb_wanted_next = 1'b0;
       end else if (rb_req && rb_ack) begin
-        rb_req <= 1'b0;
+        rb_req_next = 1'b0;
         if (!rb_wanted && !write_energy_addr)
-          energy_ready <= 1'b1;
+          energy_ready_next = 1'b1;
       end else if (rb_wanted && !rb_req && !rb_ack && !busy && !write_energy_addr) begin
-        rb_req <= 1'b1;
-        rb_wanted <= 1'b0;
+        rb_req_next = 1'b1;
+        rb_wanted_next = 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    energy_lo_next = energy_lo;
+    energy_hi_next = energy_hi;
+    rb_word_next = rb_word;
     if (rst) begin
-      energy_lo <= 32'd0;
-      energy_hi <= 32'd0;
+      energy_lo_next = 32'd0;
+      energy_hi_next = 32'd0;
     end else if (rb_req && rb_ack && !core_resetting && !rb_wanted && !write_energy_addr) begin
-      energy_lo <= rb_data[31:0];
-      energy_hi <= rb_data[63:32];
+      energy_lo_next = rb_data[31:0];
+      energy_hi_next = rb_data[63:32];
     end
+    if (rb_wanted && !rb_req && !rb_ack)
+      rb_word_next = energy_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (rb_wanted && !rb_req && !rb_ack)
-      rb_word <= energy_addr;
+  always_ff @(posedge hold_clk) begin
+    irq_enable <= irq_enable_next;
+    start_req <= start_req_next;
+    done_ack <= done_ack_next;
+    candidate <= candidate_next;
+    busy <= busy_next;
+    done <= done_next;
+    aborted <= aborted_next;
+    start_seen <= start_seen_next;
+    counters_live <= counters_live_next;
+    dropped_copy <= dropped_copy_next;
+    progress_copy <= progress_copy_next;
+    cycles_copy <= cycles_copy_next;
+    interval_copy <= interval_copy_next;
+    rb_req <= rb_req_next;
+    rb_wanted <= rb_wanted_next;
+    energy_ready <= energy_ready_next;
+    energy_lo <= energy_lo_next;
+    energy_hi <= energy_hi_next;
+    rb_word <= rb_word_next;
   end
+
+  // Hold gate
+  // A handshake level from the core opens the gate while the register file has
+  // yet to answer it, since a falling request changes its state as much as a
+  // rising one. The core reset as the register file sees it opens it too,
+  // because it ends a run (BUSY, ABORTED) and cancels a readback.
+  logic hold_open;
+  logic handshake_open;
+  logic hold_write;
+
+  assign handshake_open = (start_req & start_ack) | (done_req ^ done_ack) | (rb_req & rb_ack);
+  assign hold_write = write_taken &&
+                      (write_word == ADDR_CONTROL || write_word == ADDR_STATUS || write_word == ADDR_ENERGY_ADDR);
+  assign hold_open = hold_write | handshake_open | core_resetting | rb_wanted |
+                     (counters_live ^ (start_seen & busy)) | (counters_live & busy & counters_differ);
+
+  nsss_clock_gate u_hold_gate (
+    .clk     (trunk_clk),
+    .enable  (hold_open),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+`ifndef SYNTHESIS
+  // Gate closed: no register behind it would take a new value
+  always @(posedge clk) begin
+    if (!(hold_open || rst || scan_en)) begin
+      assert ({irq_enable_next, start_req_next, done_ack_next, candidate_next, busy_next, done_next, aborted_next,
+               start_seen_next, counters_live_next, dropped_copy_next, progress_copy_next, cycles_copy_next,
+               interval_copy_next, rb_req_next, rb_wanted_next, energy_ready_next, energy_lo_next, energy_hi_next,
+               rb_word_next}
+              === {irq_enable, start_req, done_ack, candidate, busy, done, aborted, start_seen, counters_live,
+                   dropped_copy, progress_copy, cycles_copy, interval_copy, rb_req, rb_wanted, energy_ready,
+                   energy_lo, energy_hi, rb_word})
+        else $fatal(1, "u_regs: hold gate closed with a change of a held register");
+    end
+  end
+`endif
+
+  // Trunk gate, open whenever a gate below it may open
+  logic trunk_open;
+
+  assign trunk_open = hold_open | write_occurrences | write_threshold | write_energy_shift | write_energy_addr |
+                      write_doppler_step != 4'd0;
+
+  nsss_clock_gate u_trunk_gate (
+    .clk     (clk),
+    .enable  (trunk_open),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (trunk_clk)
+  );
 
   // Read channel, same scheme as the write channel. A write takes effect in the
   // cycle after its handshake, so no read is taken in that cycle, to keep a read
