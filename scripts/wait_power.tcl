@@ -20,6 +20,7 @@ set spef $::env(WAIT_POWER_SPEF)
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
+puts "INPUTS $::env(WAIT_POWER_ODB) $spef"
 
 set ::core_clk_period $::env(WAIT_POWER_PERIOD)
 set ::clock_tree_built 1
