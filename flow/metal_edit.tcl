@@ -85,9 +85,26 @@ set anchor_x [expr {$anchor_x / $anchors}]
 set anchor_y [expr {$anchor_y / $anchors}]
 utl::report [format "Patch anchored at %.1f %.1f um, beside %d registers" $anchor_x $anchor_y $anchors]
 
-# The nearest free spare of a master, taken from the pool
+# The nearest free spare of a master, taken from the pool. A spare asked for
+# by its clock must also be ungated, since a spare flip-flop on a unit's gated
+# branch is clocked only while that unit works.
 proc take_spare {master {domain ""}} {
-  global free anchor_x anchor_y
+  global free anchor_x anchor_y branches
+  if {![info exists branches]} {
+    set branches {}
+    set handle [open $::env(METAL_SPARES)]
+    set header [gets $handle]
+    if {[lindex $header end] ne "branch"} {
+      utl::error FLW 811 "$::env(METAL_SPARES) names no branch for its spares."
+    }
+    while {[gets $handle line] >= 0} {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields]} {
+        dict set branches [lindex $fields 0] [lindex $fields end]
+      }
+    }
+    close $handle
+  }
   if {![dict exists $free $master]} {
     utl::error FLW 803 "No spare $master is left."
   }
@@ -96,7 +113,7 @@ proc take_spare {master {domain ""}} {
   set index 0
   foreach spare [dict get $free $master] {
     lassign $spare name x y cluster spare_domain
-    if {$domain eq "" || $spare_domain eq $domain} {
+    if {$domain eq "" || ($spare_domain eq $domain && [dict get $branches $name] eq "ungated")} {
       set distance [expr {hypot($x - $anchor_x, $y - $anchor_y)}]
       if {$distance < $best_distance} {
         set best $index
@@ -106,7 +123,7 @@ proc take_spare {master {domain ""}} {
     incr index
   }
   if {$best < 0} {
-    utl::error FLW 804 "No spare $master of $domain is left."
+    utl::error FLW 804 "No ungated spare $master on $domain is left."
   }
   set spare [lindex [dict get $free $master] $best]
   dict set free $master [lreplace [dict get $free $master] $best $best]

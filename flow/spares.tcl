@@ -23,15 +23,30 @@ set spare_flavour _ASAP7_75t_L
 set spare_reach_x 6.0
 set spare_reach_y 4.0
 
-# Spare flip-flops near the register file take its clock
-# The reach is 9 um around the box of the middle 80% of u_regs cells.
-# Revision 3's new register had nets of up to 42.5 um from inside that box,
-# and 9 um out in x and in y adds at most 18 um, which stays under the
-# 60.8 um of the longest new net that its metal route made.
-set spare_register_unit u_regs
-set spare_register_clock axi_clk
-set spare_register_reach 9.0
-set spare_register_minimum 4
+# Ungated groups: unit, clock, and whether all its cells or only its ungated
+# flip-flops make its box. Spare flip-flops within reach of a group stay on
+# its clock without a gate, and a group keeps at least the nearest four.
+# The reach is 9 um around the box of the middle 80% of the cells.
+# Revision 3's new register had nets of up to 42.5 um from inside the
+# register file's box, and 9 um out in x and in y adds at most 18 um, which
+# stays under the 60.8 um of the longest new net that its metal route made.
+set spare_ungated_groups {
+  u_input core_clk ungated
+  u_control core_clk all
+  u_regs axi_clk all
+}
+set spare_ungated_reach 9.0
+set spare_ungated_minimum 4
+
+# Every other spare flip-flop takes the branch of most of the eight
+# flip-flops nearest to its cluster, where a unit's gated flip-flops all
+# count for the unit's main gate. Trunk gates, hold gates and the register
+# file's field gates are never taken, and their flip-flops count as
+# ungated: a trunk gate is no unit's branch, and the others open for a few
+# registers only.
+set spare_vote_count 8
+set spare_gate_clock core_clk
+set spare_gate_excluded {*trunk_gate *hold_gate}
 
 # Rows by their y: segments {x_low x_high orient}
 proc spare_rows {} {
@@ -67,16 +82,27 @@ proc overlaps {boxes x_low y_low x_high y_high} {
   return 0
 }
 
+# A unit's cells, or only its flip-flops clocked straight from a port
+proc group_cells {unit kind} {
+  global scan_flop
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$unit.*" [$inst getName]]} continue
+    if {$kind eq "ungated" && ([[$inst getMaster] getName] ne $scan_flop
+        || [clock_gate [$inst findITerm CLK]] ne "")} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
 # Box around the middle 80% of a unit's cells in x and in y, and their mean
-proc unit_extent {unit} {
+proc unit_extent {unit {kind all}} {
   set xs {}
   set ys {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "$unit.*" [$inst getName]]} {
-      lassign [location $inst] x y
-      lappend xs $x
-      lappend ys $y
-    }
+  foreach inst [group_cells $unit $kind] {
+    lassign [location $inst] x y
+    lappend xs $x
+    lappend ys $y
   }
   set count [llength $xs]
   if {!$count} {
@@ -91,40 +117,101 @@ proc unit_extent {unit} {
   return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high] $mean_x $mean_y]
 }
 
-# Box of the register file grown by the reach, in database units
-proc register_reach_box {} {
-  global spare_register_unit spare_register_reach
-  set reach [expr {round($spare_register_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  lassign [unit_extent $spare_register_unit] x_low y_low x_high y_high
-  return [list [expr {$x_low - $reach}] [expr {$y_low - $reach}] [expr {$x_high + $reach}] [expr {$y_high + $reach}]]
-}
-
-proc inside {box x y} {
-  lassign $box low bottom high top
-  return [expr {$x >= $low && $x <= $high && $y >= $bottom && $y <= $top}]
-}
-
-# Majority clock of the eight placed flip-flops nearest to a point
-proc nearest_clock {flops x y} {
+# Spare flip-flops {id x y} that serve an ungated group: those within reach
+# of its box, and never fewer than the nearest ones up to the minimum
+proc group_spares {unit kind flops minimum} {
+  global spare_ungated_reach
+  set reach [expr {round($spare_ungated_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [unit_extent $unit $kind] x_low y_low x_high y_high
   set distances {}
   foreach flop $flops {
-    lassign $flop flop_x flop_y inst
-    lappend distances [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $inst]
+    lassign $flop name x y
+    set outside [expr {max($x_low - $x, $x - $x_high, $y_low - $y, $y - $y_high, 0)}]
+    lappend distances [list $outside $name]
+  }
+  set chosen {}
+  foreach entry [lsort -integer -index 0 $distances] {
+    lassign $entry outside name
+    if {$outside > $reach && [llength $chosen] >= $minimum} break
+    lappend chosen $name
+  }
+  return $chosen
+}
+
+# Gates that a spare flip-flop may take, each mapped to its unit's gate: of
+# the gates in a unit, the one with the most flip-flops behind it (a lane's
+# u_lane_gate rather than its u_shadow_gate)
+proc unit_gates {} {
+  global scan_flop spare_gate_clock spare_gate_excluded
+  set block [ord::get_db_block]
+  set behind {}
+  set above {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+      set gate [clock_gate [$inst findITerm CLK]]
+      if {$gate ne ""} {
+        dict set above $gate 1
+      }
+    } elseif {$master eq $scan_flop && ![string match spare_* [$inst getName]]} {
+      set gate [clock_gate [$inst findITerm CLK]]
+      if {$gate ne ""} {
+        dict incr behind $gate
+      }
+    }
+  }
+
+  set best {}
+  set unit_of {}
+  foreach inst $gates {
+    set name [$inst getName]
+    set wrapper [join [lrange [split $name .] 0 end-1] .]
+    if {[dict exists $above $name] || ![dict exists $behind $name]
+        || [clock_port [$inst findITerm CLK]] ne $spare_gate_clock} continue
+    set excluded 0
+    foreach pattern $spare_gate_excluded {
+      if {[string match $pattern $wrapper]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} continue
+    set unit [join [lrange [split $name .] 0 end-2] .]
+    dict set unit_of $name $unit
+    set count [dict get $behind $name]
+    if {![dict exists $best $unit] || $count > [lindex [dict get $best $unit] 1]} {
+      dict set best $unit [list $name $count]
+    }
+  }
+  set choices {}
+  dict for {name unit} $unit_of {
+    dict set choices $name [lindex [dict get $best $unit] 0]
+  }
+  return $choices
+}
+
+# Branch {clock branch} of most of the flip-flops nearest to a point
+proc nearest_branch {flops x y} {
+  global spare_vote_count
+  set distances {}
+  foreach flop $flops {
+    lassign $flop flop_x flop_y branch
+    lappend distances [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $branch]
   }
   set votes {}
   set order {}
-  foreach entry [lrange [lsort -integer -index 0 $distances] 0 7] {
-    set clock [clock_port [[lindex $entry 1] findITerm CLK]]
-    if {$clock eq ""} continue
-    dict incr votes $clock
-    if {$clock ni $order} {
-      lappend order $clock
+  foreach entry [lrange [lsort -integer -index 0 $distances] 0 [expr {$spare_vote_count - 1}]] {
+    set branch [lindex $entry 1]
+    dict incr votes $branch
+    if {$branch ni $order} {
+      lappend order $branch
     }
   }
   set best ""
-  foreach clock $order {
-    if {$best eq "" || [dict get $votes $clock] > [dict get $votes $best]} {
-      set best $clock
+  foreach branch $order {
+    if {$best eq "" || [dict get $votes $branch] > [dict get $votes $best]} {
+      set best $branch
     }
   }
   return $best
@@ -132,7 +219,7 @@ proc nearest_clock {flops x y} {
 
 proc insert_spares {list_file} {
   global spare_pitch spare_units spare_mix spare_flavour spare_reach_x spare_reach_y scan_flop
-  global spare_register_unit spare_register_clock spare_register_reach spare_register_minimum
+  global spare_ungated_groups spare_ungated_minimum
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -221,25 +308,12 @@ proc insert_spares {list_file} {
       [expr {$x_high / double($dbu)}] [expr {$y_high / double($dbu)}] [expr {max(1, $found)}]]
   }
 
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop && [$inst isPlaced]} {
-      lassign [location $inst] x y
-      lappend flops [list $x $y $inst]
-    }
-  }
-
-  set register_box [register_reach_box]
-  set register_spares 0
-
-  set clock_nets {}
   set scan_enable [$block findNet scan_en]
   if {$scan_enable eq "NULL"} {
     utl::error FLW 723 "The design has no net on scan_en."
   }
 
-  set handle [open $list_file w]
-  puts $handle "name master x y orient cluster domain"
+  set clusters {}
   set cluster 0
   set skipped 0
   set protected_cells {}
@@ -324,35 +398,13 @@ proc insert_spares {list_file} {
       lappend placed_boxes [list $x $run_y $cell_x [expr {$run_y + $row_height}]]
     }
 
-    # Clock: the register file's within reach, else the neighbours' majority
     foreach entry $created {
       lassign $entry inst kind
       if {$kind eq "sdfh"} {
         set flop $inst
       }
     }
-    if {[inside $register_box {*}[$flop getLocation]]} {
-      set clock $spare_register_clock
-      incr register_spares
-    } else {
-      set clock [nearest_clock $flops $target_x $target_y]
-    }
-    if {$clock eq ""} {
-      utl::error FLW 725 "No clocked flip-flop near the spare cluster $prefix."
-    }
-    if {![dict exists $clock_nets $clock]} {
-      set bterm [$block findBTerm $clock]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        utl::error FLW 726 "The design has no net on the clock port $clock."
-      }
-      dict set clock_nets $clock [$bterm getNet]
-    }
-    foreach entry $created {
-      set inst [lindex $entry 0]
-      lassign [$inst getLocation] cell_x cell_y
-      puts $handle [format "%s %s %.3f %.3f %s %d %s" [$inst getName] [[$inst getMaster] getName] \
-        [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}] [$inst getOrient] $cluster $clock]
-    }
+    lappend clusters [list $cluster $created $flop $target_x $target_y]
 
     # Every input low from the cluster's tie cell, but the flip-flop's clock
     # and scan pins. SI and QN are left to the chain stitching.
@@ -367,7 +419,6 @@ proc insert_spares {list_file} {
       lassign $entry inst kind
       if {$kind eq "sdfh"} {
         [$inst findITerm D] connect $low
-        [$inst findITerm CLK] connect [dict get $clock_nets $clock]
         [$inst findITerm SE] connect $scan_enable
         continue
       }
@@ -389,6 +440,93 @@ proc insert_spares {list_file} {
     }
     lappend protected_nets [$low getName]
   }
+
+  # Branches of the design's flip-flops, as {clock branch}
+  set choices [unit_gates]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_flop || ![$inst isPlaced]
+        || [string match spare_* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set clock [clock_port $clock_pin]
+    if {$clock eq ""} continue
+    set gate [clock_gate $clock_pin]
+    set branch [expr {[dict exists $choices $gate] ? [dict get $choices $gate] : "ungated"}]
+    lassign [location $inst] x y
+    lappend flops [list $x $y [list $clock $branch]]
+  }
+
+  # Ungated groups first. A flip-flop that serves two groups goes to the one
+  # with fewer so far.
+  set spare_flops {}
+  foreach entry $clusters {
+    lassign $entry cluster created flop
+    lassign [$flop getLocation] x y
+    lappend spare_flops [list $cluster $x $y]
+  }
+  set served {}
+  set group_clock {}
+  set group_count {}
+  foreach {unit clock kind} $spare_ungated_groups {
+    dict set group_clock $unit $clock
+    dict set group_count $unit 0
+    foreach cluster [group_spares $unit $kind $spare_flops $spare_ungated_minimum] {
+      dict lappend served $cluster $unit
+    }
+  }
+  set branch_of {}
+  foreach shared {0 1} {
+    dict for {cluster units} $served {
+      if {([llength $units] > 1) != $shared} continue
+      set best [lindex $units 0]
+      foreach unit $units {
+        if {[dict get $group_count $unit] < [dict get $group_count $best]} {
+          set best $unit
+        }
+      }
+      dict set branch_of $cluster [list [dict get $group_clock $best] ungated]
+      dict incr group_count $best
+    }
+  }
+
+  # The rest by their neighbours
+  foreach entry $clusters {
+    lassign $entry cluster created flop target_x target_y
+    if {[dict exists $branch_of $cluster]} continue
+    set branch [nearest_branch $flops $target_x $target_y]
+    if {$branch eq ""} {
+      utl::error FLW 725 "No clocked flip-flop near the spare cluster $cluster."
+    }
+    dict set branch_of $cluster $branch
+  }
+
+  # Clock pins and the list
+  set handle [open $list_file w]
+  puts $handle "name master x y orient cluster domain branch"
+  set branch_counts {}
+  foreach entry $clusters {
+    lassign $entry cluster created flop
+    lassign [dict get $branch_of $cluster] clock branch
+    # The list holds plain names, as a netlist does
+    set listed [string map {\\ ""} $branch]
+    if {$branch eq "ungated"} {
+      set bterm [$block findBTerm $clock]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set net [[[$block findInst $branch] findITerm GCLK] getNet]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 726 "No net on $branch of $clock for the spare cluster $cluster."
+    }
+    [$flop findITerm CLK] connect $net
+    dict incr branch_counts [list $clock $listed]
+    foreach cell $created {
+      set inst [lindex $cell 0]
+      lassign [$inst getLocation] cell_x cell_y
+      puts $handle [format "%s %s %.3f %.3f %s %d %s %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}] [$inst getOrient] $cluster $clock $listed]
+    }
+  }
   close $handle
 
   # Supply pins first, since global_connect skips dont_touch cells. The
@@ -398,10 +536,16 @@ proc insert_spares {list_file} {
   set_dont_touch [get_cells $protected_cells]
   set_dont_touch [get_nets $protected_nets]
 
-  utl::report [format "Spares: %d flip-flops on %s within %.1f um of %s" \
-    $register_spares $spare_register_clock $spare_register_reach $spare_register_unit]
-  if {$register_spares < $spare_register_minimum} {
-    utl::warn FLW 727 "Fewer than $spare_register_minimum spare flip-flops are within reach of $spare_register_unit."
+  foreach {unit clock kind} $spare_ungated_groups {
+    utl::report [format "Spares: %d flip-flops on %s without a gate serve %s" \
+      [dict get $group_count $unit] $clock $unit]
+    if {[dict get $group_count $unit] < $spare_ungated_minimum} {
+      utl::warn FLW 727 "Fewer than $spare_ungated_minimum ungated spare flip-flops on $clock serve $unit."
+    }
+  }
+  foreach key [lsort [dict keys $branch_counts]] {
+    lassign $key clock branch
+    utl::report "Spares: $clock $branch takes [dict get $branch_counts $key]"
   }
 
   set count [expr {$cluster * [llength $cells]}]

@@ -18,7 +18,7 @@ proc finish {} {
     exit 1
   }
   puts "SPARES PASS: $::spare_count spare cells in $::cluster_count clusters as listed,\
-    $::register_spares flip-flops on $::spare_register_clock within reach of $::spare_register_unit, in $::env(SPARES_ODB)"
+    $::gated_spares flip-flops on $::gate_count gates and $::ungated_spares ungated, [join $::served {, }], in $::env(SPARES_ODB)"
   exit 0
 }
 
@@ -35,34 +35,45 @@ set status [catch {
   source $script_dir/../flow/scan.tcl
   source $script_dir/../flow/spares.tcl
 
-  # A self-test may raise the minimum near the register file, never lower it
-  set register_minimum $spare_register_minimum
-  if {[info exists ::env(SPARES_REGISTER_MINIMUM)]} {
-    if {![string is integer -strict $::env(SPARES_REGISTER_MINIMUM)]} {
-      error "SPARES_REGISTER_MINIMUM is not a whole number: $::env(SPARES_REGISTER_MINIMUM)"
+  # A self-test may raise a group's minimum (u_regs=66), never lower it
+  set minimums {}
+  foreach {unit clock kind} $spare_ungated_groups {
+    dict set minimums $unit $spare_ungated_minimum
+  }
+  if {[info exists ::env(SPARES_UNGATED_MINIMUM)]} {
+    foreach setting $::env(SPARES_UNGATED_MINIMUM) {
+      lassign [split $setting =] unit minimum
+      if {![dict exists $minimums $unit] || ![string is integer -strict $minimum]} {
+        error "SPARES_UNGATED_MINIMUM holds $setting, not a group's unit=count"
+      }
+      dict set minimums $unit [expr {max([dict get $minimums $unit], $minimum)}]
     }
-    set register_minimum [expr {max($register_minimum, $::env(SPARES_REGISTER_MINIMUM))}]
   }
 
-  # The list: name master x y orient cluster domain
+  # The list: name master x y orient cluster domain branch
   set handle [open $::env(SPARES_LIST)]
   set lines [split [read $handle] \n]
   close $handle
-  if {[lindex $lines 0] ne "name master x y orient cluster domain"} {
+  if {[lindex $lines 0] eq "name master x y orient cluster domain"} {
+    error "$::env(SPARES_LIST) names no branch for its spares, so it predates gated spare flip-flops;\
+      the spares must be inserted again"
+  }
+  if {[lindex $lines 0] ne "name master x y orient cluster domain branch"} {
     error "$::env(SPARES_LIST) does not start with the list's header"
   }
   set listed {}
   set clusters {}
   foreach line [lrange $lines 1 end] {
     if {[string trim $line] eq ""} continue
-    if {[llength $line] != 7} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 8} {
       error "unreadable line in $::env(SPARES_LIST): $line"
     }
-    lassign $line name master x y orient cluster domain
+    lassign $fields name master x y orient cluster domain branch
     if {[dict exists $listed $name]} {
       fail listed/$name "listed twice"
     }
-    dict set listed $name [list $master $x $y $orient $cluster $domain]
+    dict set listed $name [list $master $x $y $orient $cluster $domain $branch]
     dict lappend clusters $cluster $name
   }
   set spare_count [dict size $listed]
@@ -195,9 +206,13 @@ set status [catch {
     }
   }
 
-  # Ties, pins and dont_touch by cluster
-  set register_box [register_reach_box]
-  set register_spares 0
+  # Ties, pins, branches and dont_touch by cluster
+  set spare_gates [lsort -unique [lmap gate [dict values [unit_gates]] {string map {\\ ""} $gate}]]
+  set spare_flops {}
+  set ungated_on {}
+  set gated_spares 0
+  set ungated_spares 0
+  set gates_taken {}
   dict for {cluster names} $clusters {
     if {![dict exists $ties $cluster]} {
       fail tie/$cluster "no tie cell listed"
@@ -219,7 +234,7 @@ set status [catch {
     foreach name $names {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} continue
-      lassign [dict get $listed $name] master x y orient - domain
+      lassign [dict get $listed $name] master x y orient - domain branch
       set flop [expr {$master eq $scan_flop}]
       incr flops $flop
       if {!$flop && ![$inst isDoNotTouch]} {
@@ -255,14 +270,25 @@ set status [catch {
       if {$enable ne "scan_en"} {
         fail enable/$name "SE from [expr {$enable eq "" ? "no port" : $enable}]"
       }
+      # The clock pin back through the tree to the first gate or a port
       set clock_pin [$inst findITerm CLK]
       set clock [clock_port $clock_pin]
-      set gate [clock_gate $clock_pin]
-      if {$clock ne $domain || $gate ne ""} {
-        fail clock/$name "CLK from [expr {$clock eq "" ? "no port" : $clock}][expr {$gate eq "" ? "" : " through $gate"}], listed on $domain without a gate"
+      set gate [string map {\\ ""} [clock_gate $clock_pin]]
+      set actual [expr {$gate eq "" ? "ungated" : $gate}]
+      if {$clock ne $domain || $actual ne $branch} {
+        fail clock/$name "CLK on $actual of [expr {$clock eq "" ? "no port" : $clock}], listed on $branch of $domain"
       }
-      if {$clock eq $spare_register_clock && $gate eq "" && [inside $register_box {*}[$inst getLocation]]} {
-        incr register_spares
+      if {$branch ne "ungated" && $branch ni $spare_gates} {
+        fail branch/$name "listed on $branch, which is no unit gate that a spare may take"
+      }
+      lassign [$inst getLocation] flop_x flop_y
+      lappend spare_flops [list $name $flop_x $flop_y]
+      if {$gate eq ""} {
+        dict set ungated_on $name $clock
+        incr ungated_spares
+      } else {
+        incr gated_spares
+        dict set gates_taken $gate 1
       }
       if {![dict exists $chain_of $name]} {
         fail chain/$name "in no scan chain"
@@ -308,9 +334,22 @@ set status [catch {
     }
   }
 
-  if {$register_spares < $register_minimum} {
-    fail reach/$spare_register_unit [format "%d spare flip-flops on %s within %.1f um, at least %d needed" \
-      $register_spares $spare_register_clock $spare_register_reach $register_minimum]
+  # Ungated spares of each group's clock within its reach
+  set gate_count [dict size $gates_taken]
+  set served {}
+  foreach {unit clock kind} $spare_ungated_groups {
+    set minimum [dict get $minimums $unit]
+    set count 0
+    foreach name [group_spares $unit $kind $spare_flops $minimum] {
+      if {[dict exists $ungated_on $name] && [dict get $ungated_on $name] eq $clock} {
+        incr count
+      }
+    }
+    lappend served "$count on $clock for $unit"
+    if {$count < $minimum} {
+      fail reach/$unit [format "%d spare flip-flops on %s without a gate within %.1f um or among the nearest %d, at least %d needed" \
+        $count $clock $spare_ungated_reach $minimum $minimum]
+    }
   }
 
   foreach inst [$block getInsts] {

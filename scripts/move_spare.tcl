@@ -1,5 +1,8 @@
-# Copy of a database with the first listed spare gate moved east by one site
+# Copy of a database with one spare damaged (SPARES_DAMAGE): the first listed
+# spare gate moved east by one site (move), or the first spare flip-flop on a
+# gated branch put on its clock port's net (clock)
 
+set damage [expr {[info exists ::env(SPARES_DAMAGE)] ? $::env(SPARES_DAMAGE) : "move"}]
 set handle [open $::env(SPARES_LIST)]
 set lines [lrange [split [read $handle] \n] 1 end]
 close $handle
@@ -10,20 +13,33 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set name ""
 foreach line $lines {
-  if {[llength $line] == 7 && ![string match SDF* [lindex $line 1]]} {
-    set name [lindex $line 0]
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 8} continue
+  lassign $fields spare master x y orient cluster domain branch
+  set flop [string match SDF* $master]
+  if {($damage eq "move" && !$flop) || ($damage eq "clock" && $flop && $branch ne "ungated")} {
+    set name $spare
     break
   }
 }
 set inst [$block findInst $name]
 if {$inst eq "NULL"} {
-  error "no listed spare gate found in $::env(SPARES_INPUT)"
+  error "no listed spare for the damage $damage found in $::env(SPARES_INPUT)"
 }
-# odb moves no fixed instance
-set status [$inst getPlacementStatus]
-$inst setPlacementStatus PLACED
-lassign [$inst getLocation] x y
-$inst setLocation [expr {$x + $site_width}] $y
-$inst setPlacementStatus $status
-write_db $::env(SPARES_OUTPUT)
-puts "Moved $name by one site, [expr {$site_width / double([$block getDbUnitsPerMicron])}] um east"
+
+if {$damage eq "move"} {
+  # odb moves no fixed instance
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setPlacementStatus $status
+  write_db $::env(SPARES_OUTPUT)
+  puts "Moved $name by one site, [expr {$site_width / double([$block getDbUnitsPerMicron])}] um east"
+} else {
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$block findBTerm $domain] getNet]
+  write_db $::env(SPARES_OUTPUT)
+  puts "Reclocked $name from $branch to the net of $domain"
+}
