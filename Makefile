@@ -119,8 +119,9 @@ SPARES_ODB ?= $(BUILD_DIR)/6_final.odb
 spares:
 	$(call check_spares,$(SPARES_ODB))
 
-# The spare check must fail on a copy with one spare moved by one site, and
-# when more axi_clk spares near the register file are asked for than exist
+# The spare check must fail on a copy with one spare moved by one site, on a
+# copy with a gated spare flip-flop put on its clock port's net, and when a
+# group asks for more ungated spare flip-flops than there are clusters
 spares-selftest: $(BUILD_DIR)/3_1_gplace.odb
 	@mkdir -p $(BUILD_DIR)/spares-selftest
 	env SPARES_INPUT=$< SPARES_OUTPUT=$(BUILD_DIR)/spares-selftest/moved.odb SPARES_LIST=$(SPARES_LIST) \
@@ -135,13 +136,28 @@ spares-selftest: $(BUILD_DIR)/3_1_gplace.odb
 	elif ! grep -q "^FAIL spares/place/$$moved:" $$log; then \
 	  tail -n 5 $$log; echo "spares self-test: the check did not name the moved $$moved: FAIL"; exit 1; \
 	else grep "^FAIL spares/place/$$moved:" $$log; echo "spares self-test: the check failed on a moved spare: PASS"; fi
-	@log=$(BUILD_DIR)/spares-selftest/reach.log; \
-	if env SPARES_REGISTER_MINIMUM=66 SPARES_ODB=$< SPARES_LIST=$(SPARES_LIST) \
+	env SPARES_DAMAGE=clock SPARES_INPUT=$< SPARES_OUTPUT=$(BUILD_DIR)/spares-selftest/reclocked.odb \
+	  SPARES_LIST=$(SPARES_LIST) $(OPENROAD) -no_init -exit scripts/move_spare.tcl > $(BUILD_DIR)/spares-selftest/reclock.log 2>&1
+	@reclocked=$$(sed -n 's/^Reclocked \([^ ]*\) .*/\1/p' $(BUILD_DIR)/spares-selftest/reclock.log); \
+	test -n "$$reclocked" -a -f $(BUILD_DIR)/spares-selftest/reclocked.odb || \
+	  { echo "spares self-test: no reclocked copy was written: FAIL"; exit 1; }; \
+	log=$(BUILD_DIR)/spares-selftest/clock.log; \
+	if env SPARES_ODB=$(BUILD_DIR)/spares-selftest/reclocked.odb SPARES_LIST=$(SPARES_LIST) \
 	    $(OPENROAD) -no_init -exit scripts/check_spares.tcl > $$log 2>&1; then \
-	  echo "spares self-test: the check passed too few axi_clk spares near the register file: FAIL"; exit 1; \
-	elif ! grep -q '^FAIL spares/reach/' $$log; then \
-	  tail -n 5 $$log; echo "spares self-test: the check did not name the reach: FAIL"; exit 1; \
-	else grep '^FAIL spares/reach/' $$log; echo "spares self-test: the check failed on too few axi_clk spares: PASS"; fi
+	  echo "spares self-test: the check passed a spare off its branch: FAIL"; exit 1; \
+	elif ! grep -q "^FAIL spares/clock/$$reclocked:" $$log; then \
+	  tail -n 5 $$log; echo "spares self-test: the check did not name the reclocked $$reclocked: FAIL"; exit 1; \
+	else grep "^FAIL spares/clock/$$reclocked:" $$log; echo "spares self-test: the check failed on a spare off its branch: PASS"; fi
+	@for unit in u_input u_control u_regs; do \
+	  log=$(BUILD_DIR)/spares-selftest/reach_$$unit.log; \
+	  if env SPARES_UNGATED_MINIMUM=$$unit=66 SPARES_ODB=$< SPARES_LIST=$(SPARES_LIST) \
+	      $(OPENROAD) -no_init -exit scripts/check_spares.tcl > $$log 2>&1; then \
+	    echo "spares self-test: the check passed too few ungated spares for $$unit: FAIL"; exit 1; \
+	  elif ! grep -q "^FAIL spares/reach/$$unit:" $$log; then \
+	    tail -n 5 $$log; echo "spares self-test: the check did not name the reach of $$unit: FAIL"; exit 1; \
+	  else grep "^FAIL spares/reach/$$unit:" $$log; \
+	    echo "spares self-test: the check failed on too few ungated spares for $$unit: PASS"; fi; \
+	done
 
 # Clock tree, routing, finish, ECO and the layout's own checks
 include flow/stages.mk
@@ -180,7 +196,8 @@ signoff: $(BUILD_DIR)/6_final.gds
 signoff-revision1:
 	@status=0; \
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report clock-polarity figures scan_sim xcheck hold_report pictures wait_power wait-power-selftest || status=1; \
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report clock-polarity figures scan_sim xcheck hold_report pictures wait_power wait-power-selftest \
+	  gate-test-netlist || status=1; \
 	exit $$status
 
 # The rounds extract their input themselves here, since revision 1's
@@ -252,7 +269,8 @@ ci-r3: r3-sources
 ci-polarity: $(BUILD_DIR)/3_1_gplace.odb
 	$(MAKE) --no-print-directory clock-polarity clock-polarity-selftest POLARITY_ODB=$(BUILD_DIR)/3_1_gplace.odb
 
-ci: model-check ci-function ci-r3 ci-flow ci-selftest spares-selftest ci-polarity power-sources power-sources-selftest ci-early
+ci: model-check ci-function ci-r3 ci-flow ci-selftest spares-selftest ci-polarity power-sources power-sources-selftest ci-early \
+  gate-test gate-test-r3 gate-test-selftest
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -260,3 +278,4 @@ clean-flow:
 include tests/bench.mk
 include flow/metal.mk
 include flow/wait_power.mk
+include flow/gate_test.mk

@@ -20,11 +20,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Standard-cell energy per core cycle on the workload, in pJ, no higher than
-# release 1.1's figure from run r19 of d9b70b7, rounded up in the last place
+# release 1.2's figure from run r25 of 77a5e84, rounded up in the last place
 [[goal]]
 figure = "cell_energy_pj"
 value = "(power_mw - macro_power_mw) * period_ns"
-max = 49.355
+max = 39.091
 
 # Each fault drops one term of a clock gate's open condition, so the gate
 # closes an edge early and the bench must fail on it
@@ -72,6 +72,21 @@ fails = "bench"
 name = "bank_read_pending_second_stage"
 patch = "tests/faults/bank_read_pending_second_stage.patch"
 fails = "bench"
+
+# The hold gates must follow the other clock's handshake levels and the core
+# reset, or a run's end or a core reset alone is lost with the bus quiet, and
+# the clock gate test must fail on it
+[[fault]]
+name = "hold_gate_handshake"
+patch = "tests/faults/hold_gate_handshake.patch"
+command = "make gate-test"
+says = "GATE TEST FAIL: run 1: no irq within"
+
+[[fault]]
+name = "hold_gate_core_reset"
+patch = "tests/faults/hold_gate_core_reset.patch"
+command = "make gate-test"
+says = "GATE TEST FAIL: core reset before the first subframe: STATUS after the core reset"
 
 # The kit's models OR new data into old, and 64x28 has none: ours write plainly
 [[macro]]
