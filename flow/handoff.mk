@@ -26,17 +26,17 @@ define handoff_views
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/handoff.tcl,handoff_sdc_func)
 	$(call run_stage,env HANDOFF_STEP=sdc HANDOFF_MODE=shift $(call handoff_env,$(1),$(2),$(3),$(4)) \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/handoff.tcl,handoff_sdc_shift)
-	$(call run_stage,env HANDOFF_STEP=liberty HANDOFF_CORNER=SS $(call handoff_env,$(1),$(2),$(3),$(4)) \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/handoff.tcl,handoff_liberty_SS)
-	$(call run_stage,env HANDOFF_STEP=liberty HANDOFF_CORNER=FF $(call handoff_env,$(1),$(2),$(3),$(4)) \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/handoff.tcl,handoff_liberty_FF)
+	$(call handoff_liberty,$(1),$(2),$(3),$(4),func,SS)
+	$(call handoff_liberty,$(1),$(2),$(3),$(4),func,FF)
+	$(call handoff_liberty,$(1),$(2),$(3),$(4),shift,SS)
+	$(call handoff_liberty,$(1),$(2),$(3),$(4),shift,FF)
 	$(call handoff_checks,$(2),$(3))
 	@cd $(2)/handoff && { \
 	  echo "# Written by flow/handoff.mk: $(DESIGN) revision $(1), core_clk $(3) ps, from $(abspath $(2))/6_final.odb"; \
 	  grep '^source' reports/parasitics.txt | sed 's/^source/# parasitics:/'; \
-	  for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN).v \
-	      $(DESIGN)_all_cells.v $(DESIGN)_lvs.v $(DESIGN)_SS.spef $(DESIGN)_FF.spef $(DESIGN)_TT.spef \
-	      $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
+	  for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib \
+	      $(DESIGN)_shift_SS.lib $(DESIGN)_shift_FF.lib $(DESIGN).v $(DESIGN)_all_cells.v $(DESIGN)_lvs.v \
+	      $(DESIGN)_SS.spef $(DESIGN)_FF.spef $(DESIGN)_TT.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
 	    printf '%s %s %s\n' "$$(sha256sum $$view | cut -d' ' -f1)" "$$(stat -c %s $$view)" $$view; \
 	  done; } > manifest.txt
 	@echo "handoff of revision $(1): $(2)/handoff"
@@ -45,12 +45,21 @@ endef
 handoff_env = HANDOFF_REVISION=$(1) HANDOFF_ODB=$(2)/6_final.odb HANDOFF_DIR=$(2)/handoff \
   HANDOFF_PERIOD=$(3) HANDOFF_SIGNOFF_SPEF=$(4)
 
+# Each model in a session of its own, since with two corners loaded the fast
+# model gets the slow clock-to-output. $(5): mode, $(6): corner
+define handoff_liberty
+	$(call run_stage,env HANDOFF_STEP=liberty HANDOFF_MODE=$(5) HANDOFF_CORNER=$(6) $(call handoff_env,$(1),$(2),$(3),$(4)) \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/handoff.tcl,handoff_liberty_$(5)_$(6))
+endef
+
 # Each view read back by a tool that takes it. $(1): the database's folder, $(2): period
 define handoff_checks
 	$(call run_stage,env HANDOFF_CHECK=abstract HANDOFF_DIR=$(1)/handoff \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) scripts/check_handoff.tcl,handoff_check_abstract)
 	$(call run_stage,env HANDOFF_CHECK=models HANDOFF_DIR=$(1)/handoff HANDOFF_PERIOD=$(2) \
 	  $(STA) -no_init -exit -threads $(NUM_THREADS) scripts/check_handoff.tcl,handoff_check_models)
+	$(call run_stage,env HANDOFF_CHECK=shift_models HANDOFF_DIR=$(1)/handoff \
+	  $(STA) -no_init -exit -threads $(NUM_THREADS) scripts/check_handoff.tcl,handoff_check_shift_models)
 	$(call run_stage,env HANDOFF_CHECK=netlist HANDOFF_DIR=$(1)/handoff \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) scripts/check_handoff.tcl,handoff_check_netlist)
 	$(call run_stage,env HANDOFF_CHECK=lvs HANDOFF_DIR=$(1)/handoff \

@@ -270,12 +270,10 @@ if {$step eq "sdc"} {
 
   # The timing models are written without the port drivers, since the clock
   # port's driver would otherwise be counted into every arc
-  if {$mode eq "func"} {
-    set model_header [list \
-      "# Written by flow/handoff.tcl: ${top}_func.sdc without set_driving_cell, for write_timing_model"]
-    write_lines $reports/func_model.sdc \
-      [concat $model_header [lsearch -all -inline -not -glob $body set_driving_cell*]]
-  }
+  set model_header [list \
+    "# Written by flow/handoff.tcl: ${top}_$mode.sdc without set_driving_cell, for write_timing_model"]
+  write_lines $reports/${mode}_model.sdc \
+    [concat $model_header [lsearch -all -inline -not -glob $body set_driving_cell*]]
 
   write_lines $reports/${mode}_reference.tcl [list \
     "# Written by flow/handoff.tcl: $sdc on the routed design at $corner" \
@@ -287,9 +285,11 @@ if {$step eq "sdc"} {
   exit
 }
 
-# Timing model of one corner
+# Timing model of one mode and corner
 if {$step eq "liberty"} {
+  set mode $::env(HANDOFF_MODE)
   set corner $::env(HANDOFF_CORNER)
+  set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
@@ -301,9 +301,26 @@ if {$step eq "liberty"} {
   read_verilog $out/$top.v
   link_design $top
   read_handoff_spef $corner
-  read_sdc $reports/func_model.sdc
+  read_sdc $reports/${mode}_model.sdc
 
-  # Ports on a timed path, each of which must have an arc in the model
+  # Shift holds scan_en at 1, which reaches the SE pin of every clock gate.
+  # OpenSTA then keeps only the gate's conditional arc from CLK to GCLK, which
+  # passes the falling edge alone, so the registers behind the gates lose their
+  # clock and most chains would get no arc. scan_en is left free instead: the
+  # scan flip-flops are timed on D and on SI, and scan_en gets arcs of its own.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
+  # The model is written before anything else is timed. Once delays have been
+  # found with the SDC's port loads, write_timing_model keeps the 5 fF of
+  # set_load in every input pin's capacitance, and its clock-to-output arcs
+  # read up to 15 ps late at SS against the netlist at the same load.
+  write_timing_model -library_name $library -cell_name $top $out/$library.lib
+
+  # Ports on a timed path, each of which must have an arc in the model, with
+  # their slack. The derates are taken off first, as the model holds none.
+  unset_timing_derate
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -316,15 +333,14 @@ if {$step eq "liberty"} {
     if {$name in $clock_ports} continue
     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     if {[llength [find_timing_paths $side $port -path_delay min_max]]} {
-      lappend timed $name
+      dict set timed $name [list [get_property $port slack_max] [get_property $port slack_min]]
     }
   }
-  write_lines $reports/timed_ports_$corner.tcl [list \
-    "# Written by flow/handoff.tcl: ports with a timed path at $corner in mode func" \
+  write_lines $reports/model_$library.tcl [list \
+    "# Written by flow/handoff.tcl: ports with a timed path at $corner in mode $mode," \
+    "# with their setup and hold slack without derates" \
     [list set timed_ports $timed]]
-
-  write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-  puts "Timing model at $corner: [llength $timed] timed ports"
+  puts "Timing model $library: [dict size $timed] timed ports"
   exit
 }
 

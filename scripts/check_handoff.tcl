@@ -75,13 +75,138 @@ proc model_bits {cell} {
   return $bits
 }
 
+# Timing arcs of the model cell by the pin they end at, each as {role from}
+proc model_arcs {cell} {
+  set arcs {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    dict lappend arcs [[$arc_set to] name] [list [$arc_set role] [expr {$from eq "NULL" ? "" : [$from name]}]]
+  }
+  return $arcs
+}
+
+proc has_arc {arcs pin role {from ""}} {
+  if {![dict exists $arcs $pin]} {
+    return 0
+  }
+  foreach arc [dict get $arcs $pin] {
+    lassign $arc arc_role arc_from
+    if {$arc_role eq $role && ($from eq "" || $arc_from eq $from)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# One timing model: a clean read, a pin for every signal port, both clocks as
+# clock pins with their insertion delay, and an arc for every port that the
+# model's own session timed. Returns the model cell, or nothing.
+proc check_model {name library path timed args} {
+  global design top
+  set report [capture {read_liberty {*}$args $path}]
+  verdict $name/read [expr {![llength [warnings $report]]}] \
+    [expr {[llength [warnings $report]] ? [join [lrange [warnings $report] 0 4] "; "] : "read_liberty clean"}]
+  set cell [lindex [get_lib_cells -quiet $library/$top] 0]
+  if {$cell eq ""} {
+    verdict $name/cell 0 "$path has no cell $top in library $library"
+    return
+  }
+
+  set signal_ports [dict filter $design(ports) script {port_name port} {expr {[lindex $port 1] eq "SIGNAL"}}]
+  set bits [model_bits $cell]
+  set wrong {}
+  dict for {port_name port} $signal_ports {
+    set direction [string tolower [lindex $port 0]]
+    if {![dict exists $bits $port_name]} {
+      lappend wrong "$port_name missing"
+    } elseif {[dict get $bits $port_name] ne $direction} {
+      lappend wrong "$port_name is [dict get $bits $port_name], not $direction"
+    }
+  }
+  if {[dict size $bits] != [dict size $signal_ports]} {
+    lappend wrong "[dict size $bits] pins for [dict size $signal_ports] signal ports"
+  }
+  verdict $name/pins [expr {![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "[dict size $bits] pins"}]
+
+  set arcs [model_arcs $cell]
+  set roles {}
+  foreach arc_set [$cell timing_arc_sets] {
+    dict incr roles [$arc_set role]
+  }
+  set clocks_ok 1
+  foreach clock {core_clk axi_clk} {
+    set pin [lindex [get_lib_pins -quiet $library/$top/$clock] 0]
+    if {$pin eq "" || ![get_property $pin is_clock] || ![has_arc $arcs $clock "max clock tree path"]} {
+      set clocks_ok 0
+    }
+  }
+  verdict $name/clocks $clocks_ok "core_clk and axi_clk are clock pins with their insertion delay"
+
+  # Setup arcs end at the input, clock-to-output arcs at the output
+  set ::timed_ports {}
+  reference $timed
+  set bare {}
+  foreach port_name [dict keys $::timed_ports] {
+    if {![dict exists $bits $port_name]} {
+      lappend bare $port_name
+      continue
+    }
+    set need [expr {[dict get $bits $port_name] eq "input" ? "setup" : "Reg Clk to Q"}]
+    if {![has_arc $arcs $port_name $need]} {
+      lappend bare $port_name
+    }
+  }
+  verdict $name/arcs [expr {[dict size $::timed_ports] && ![llength $bare]}] \
+    "[dict size $::timed_ports] timed ports, [llength $bare] without their arc [lrange $bare 0 9]; arcs by role: $roles"
+  return $cell
+}
+
+# A top module with one instance of the model, linked
+proc link_wrapper {cell file} {
+  global top reports
+  set names {}
+  set declarations {}
+  set connections {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    set name [$port name]
+    set range ""
+    if {[$port is_bus]} {
+      set indices {}
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        regexp {\[(\d+)\]$} [[$members next] name] -> index
+        lappend indices $index
+      }
+      $members finish
+      set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+    }
+    lappend names $name
+    lappend declarations "  [get_property $port direction] $range$name;"
+    lappend connections ".$name\($name\)"
+  }
+  $ports finish
+  # Removed first, since in the self-test it is a hard link to the real one
+  set wrapper $reports/$file
+  file delete $wrapper
+  set handle [open $wrapper w]
+  puts $handle "// Written by scripts/check_handoff.tcl: one instance of the $top model"
+  puts $handle "module ${top}_model_check ([join $names {, }]);"
+  puts $handle [join $declarations "\n"]
+  puts $handle "  $top u_$top ([join $connections {, }]);"
+  puts $handle "endmodule"
+  close $handle
+  read_verilog $wrapper
+  link_design ${top}_model_check
+}
+
 reference design.tcl
 
-# Abstract and timing models (OpenROAD)
+# Abstract and functional timing models (OpenROAD)
 # The abstract is read as a library macro against the kit's technology, and
-# compared with the database's terminals. The models must have a pin for every
-# signal port, both clocks as clock pins, and an arc for every port that the
-# functional mode times.
+# compared with the database's terminals.
 if {$check eq "abstract"} {
   source [file join [file dirname [info script]] .. flow setup.tcl]
   set lef [view $top.lef]
@@ -165,66 +290,8 @@ if {$check eq "abstract"} {
     "routing layers [lsort [dict keys $covered]], missing {$missing}, above M7 {$above}"
 
   # Timing models
-  set signal_ports [dict filter $design(ports) script {name port} {expr {[lindex $port 1] eq "SIGNAL"}}]
   foreach corner {SS FF} {
-    set lib [view ${top}_$corner.lib]
-    set report [capture {read_liberty $lib}]
-    verdict lib/$corner/read [expr {![llength [warnings $report]]}] \
-      [expr {[llength [warnings $report]] ? [join [lrange [warnings $report] 0 4] "; "] : "read_liberty clean"}]
-    set cell [lindex [get_lib_cells -quiet ${top}_$corner/$top] 0]
-    if {$cell eq ""} {
-      verdict lib/$corner/cell 0 "$lib has no cell $top in library ${top}_$corner"
-      continue
-    }
-    set bits [model_bits $cell]
-    set wrong {}
-    dict for {name port} $signal_ports {
-      set direction [string tolower [lindex $port 0]]
-      if {![dict exists $bits $name]} {
-        lappend wrong "$name missing"
-      } elseif {[dict get $bits $name] ne $direction} {
-        lappend wrong "$name is [dict get $bits $name], not $direction"
-      }
-    }
-    if {[dict size $bits] != [dict size $signal_ports]} {
-      lappend wrong "[dict size $bits] pins for [dict size $signal_ports] signal ports"
-    }
-    verdict lib/$corner/pins [expr {![llength $wrong]}] \
-      [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "[dict size $bits] pins"}]
-
-    set roles {}
-    set arcs {}
-    foreach arc_set [$cell timing_arc_sets] {
-      set role [$arc_set role]
-      dict incr roles $role
-      dict lappend arcs [[$arc_set to] name] $role
-    }
-    set clocks_ok 1
-    foreach clock {core_clk axi_clk} {
-      set pin [lindex [get_lib_pins -quiet ${top}_$corner/$top/$clock] 0]
-      if {$pin eq "" || ![get_property $pin is_clock] || ![dict exists $arcs $clock]
-          || "max clock tree path" ni [dict get $arcs $clock]} {
-        set clocks_ok 0
-      }
-    }
-    verdict lib/$corner/clocks $clocks_ok "core_clk and axi_clk are clock pins with their insertion delay"
-
-    # Setup arcs end at the input, clock-to-output arcs at the output
-    set timed_ports {}
-    reference timed_ports_$corner.tcl
-    set bare {}
-    foreach name $timed_ports {
-      if {![dict exists $bits $name]} {
-        lappend bare $name
-        continue
-      }
-      set need [expr {[dict get $bits $name] eq "input" ? "setup" : "Reg Clk to Q"}]
-      if {![dict exists $arcs $name] || $need ni [dict get $arcs $name]} {
-        lappend bare $name
-      }
-    }
-    verdict lib/$corner/arcs [expr {[llength $timed_ports] && ![llength $bare]}] \
-      "[llength $timed_ports] timed ports, [llength $bare] without their arc [lrange $bare 0 9]; arcs by role: $roles"
+    check_model lib/$corner ${top}_$corner [view ${top}_$corner.lib] model_${top}_$corner.tcl
   }
   finish
 }
@@ -241,42 +308,7 @@ if {$check eq "models"} {
   }
   set cell [lindex [get_lib_cells ${top}_SS/$top] 0]
 
-  # Wrapper with the model's ports
-  set names {}
-  set declarations {}
-  set connections {}
-  set ports [$cell liberty_port_iterator]
-  while {[$ports has_next]} {
-    set port [$ports next]
-    set name [$port name]
-    set range ""
-    if {[$port is_bus]} {
-      set indices {}
-      set members [$port member_iterator]
-      while {[$members has_next]} {
-        regexp {\[(\d+)\]$} [[$members next] name] -> index
-        lappend indices $index
-      }
-      $members finish
-      set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
-    }
-    lappend names $name
-    lappend declarations "  [get_property $port direction] $range$name;"
-    lappend connections ".$name\($name\)"
-  }
-  $ports finish
-  # Removed first, since in the self-test it is a hard link to the real one
-  set wrapper $reports/model_wrapper.v
-  file delete $wrapper
-  set handle [open $wrapper w]
-  puts $handle "// Written by scripts/check_handoff.tcl: one instance of the $top model"
-  puts $handle "module ${top}_model_check ([join $names {, }]);"
-  puts $handle [join $declarations "\n"]
-  puts $handle "  $top u_$top ([join $connections {, }]);"
-  puts $handle "endmodule"
-  close $handle
-  read_verilog $wrapper
-  link_design ${top}_model_check
+  link_wrapper $cell model_wrapper.v
 
   # Propagated, as at the top. With ideal clocks OpenSTA takes the model's
   # insertion delay out of its clock-to-output arcs, and at the second corner it
@@ -307,6 +339,132 @@ if {$check eq "models"} {
   }
   verdict models/corners [expr {$compared && ![llength $slower]}] \
     "$compared outputs with a clock-to-output arc at both corners, [llength $slower] not faster at FF [lrange $slower 0 4]"
+  finish
+}
+
+# Shift-mode models (OpenSTA)
+# Each corner's model is checked as the functional ones are. Every scan_in
+# must have setup and hold arcs and every scan_out a clock-to-output arc at the
+# clock of its chain in the hand-off shift SDC, and scan_en setup and hold arcs
+# at both clocks. Both models are then timed as the corners of one instance
+# under that SDC, and each port that the model's session timed must show the
+# netlist's slack there.
+if {$check eq "shift_models"} {
+  set sdc [view ${top}_shift.sdc]
+  set handle [open $sdc]
+  set lines [split [string trimright [string map {"\\\n" ""} [read $handle]] "\n"] "\n"]
+  close $handle
+
+  # Clock of each port, and the ports whose delay ignores the clock latency
+  set port_clocks {}
+  set latency_free {}
+  foreach line $lines {
+    if {[regexp {^set_(?:input|output)_delay .* -clock \[get_clocks \{(\w+)\}\].* \[get_ports \{([^{}]+)\}\]$} \
+        $line -> clock name]} {
+      dict set port_clocks $name $clock
+    }
+    if {[regexp {^set_max_delay .*-ignore_clock_latency} $line]} {
+      foreach {match name} [regexp -all -inline {get_ports \{([^{}]+)\}} $line] {
+        lappend latency_free $name
+      }
+    }
+  }
+
+  define_corners SS FF
+  set cells {}
+  foreach corner {SS FF} {
+    set library ${top}_shift_$corner
+    set cell [check_model lib/shift_$corner $library [view $library.lib] model_$library.tcl -corner $corner]
+    if {$cell eq ""} continue
+    dict set cells $corner $cell
+
+    set arcs [model_arcs $cell]
+    set scan_ports [lsearch -all -inline -regexp [dict keys $design(ports)] {^scan_(in|out)\[}]
+    set bare {}
+    foreach name $scan_ports {
+      if {![dict exists $port_clocks $name]} {
+        lappend bare "$name has no delay in $sdc"
+        continue
+      }
+      set clock [dict get $port_clocks $name]
+      set need [expr {[string match scan_in* $name] ? {setup hold} : {{Reg Clk to Q}}}]
+      foreach role $need {
+        if {![has_arc $arcs $name $role $clock]} {
+          lappend bare "$name $role at $clock"
+        }
+      }
+    }
+    foreach clock {core_clk axi_clk} {
+      foreach role {setup hold} {
+        if {![has_arc $arcs scan_en $role $clock]} {
+          lappend bare "scan_en $role at $clock"
+        }
+      }
+    }
+    verdict lib/shift_$corner/scan [expr {[llength $scan_ports] && ![llength $bare]}] \
+      "[llength $scan_ports] scan ports and scan_en, [llength $bare] arcs missing [lrange $bare 0 9]"
+  }
+  if {[dict size $cells] != 2} {
+    finish
+  }
+
+  # The hand-off SDC without what the models were written without: the port
+  # drivers and the derates
+  link_wrapper [dict get $cells SS] shift_wrapper.v
+  set wrapper_sdc $reports/shift_wrapper.sdc
+  file delete $wrapper_sdc
+  set handle [open $wrapper_sdc w]
+  puts $handle "# Written by scripts/check_handoff.tcl: $sdc for one instance of the $top model"
+  puts $handle [join [lsearch -all -inline -not -regexp $lines {^(current_design|set_driving_cell|set_timing_derate) }] "\n"]
+  close $handle
+  set report [capture {read_sdc $wrapper_sdc}]
+  verdict shift/sdc [expr {![llength [warnings $report]]}] \
+    [expr {[llength [warnings $report]] ? [join [lrange [warnings $report] 0 4] "; "] : "read_sdc clean"}]
+
+  # An input's slacks must agree to rounding. The model looks an output's
+  # clock-to-output up at a lumped load, so its setup slack may read lower by
+  # up to output_margin. That clock-to-output is the late one, so an output's
+  # hold slack is only required to exist. The model counts the clock latency
+  # into the arcs of a port whose delay ignores it (the resets), so those ports
+  # too are only required to be timed.
+  set output_margin 3.0
+  foreach corner {SS FF} {
+    set ::timed_ports {}
+    reference model_${top}_shift_$corner.tcl
+    set wrong {}
+    set compared 0
+    set largest {input 0.0 output 0.0}
+    dict for {name slacks} $::timed_ports {
+      set port [get_ports $name]
+      set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+      foreach path_delay {max min} netlist $slacks {
+        set model INF
+        foreach end [find_timing_paths [expr {$side eq "input" ? "-from" : "-to"}] $port \
+            -path_delay $path_delay -scenes $corner] {
+          set slack [get_property $end slack]
+          if {$model eq "INF" || $slack < $model} {
+            set model $slack
+          }
+        }
+        if {($model eq "INF") != ($netlist eq "INF")} {
+          lappend wrong "$name $path_delay $model, netlist $netlist"
+          continue
+        }
+        if {$netlist eq "INF" || $name in $latency_free || ($side eq "output" && $path_delay eq "min")} continue
+        incr compared
+        set difference [expr {$model - $netlist}]
+        dict set largest $side [expr {max([dict get $largest $side], abs($difference))}]
+        set low [expr {$side eq "input" ? -0.5 : -$output_margin}]
+        if {$difference < $low || $difference > 0.5} {
+          lappend wrong [format "%s %s %.1f ps, netlist %.1f ps" $name $path_delay $model $netlist]
+        }
+      }
+    }
+    verdict shift/$corner/slack [expr {$compared && ![llength $wrong]}] \
+      [format "%d ports timed, %d slacks compared, largest difference %.1f ps at an input and %.1f ps at an output; %s" \
+        [dict size $::timed_ports] $compared [dict get $largest input] [dict get $largest output] \
+        [join [lrange $wrong 0 4] "; "]]
+  }
   finish
 }
 
@@ -469,4 +627,4 @@ if {$check eq "timing"} {
   finish
 }
 
-error "HANDOFF_CHECK is $check, not abstract, models, netlist, lvs or timing"
+error "HANDOFF_CHECK is $check, not abstract, models, shift_models, netlist, lvs or timing"

@@ -15,8 +15,8 @@ threads=${NUM_THREADS:-2}
 period=${HANDOFF_PERIOD:-904.22}
 lyt=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/KLayout/asap7.lyt
 
-for view in nsss.lef nsss_SS.lib nsss_FF.lib nsss.v nsss_all_cells.v nsss_lvs.v nsss_TT.spef \
-    nsss_func.sdc nsss_shift.sdc nsss.gds reports/design.json; do
+for view in nsss.lef nsss_SS.lib nsss_FF.lib nsss_shift_SS.lib nsss_shift_FF.lib nsss.v nsss_all_cells.v \
+    nsss_lvs.v nsss_TT.spef nsss_func.sdc nsss_shift.sdc nsss.gds reports/design.json; do
   [ -s "$views/$view" ] || { echo "FAIL selftest: $views/$view is missing, run the hand-off first"; exit 1; }
 done
 rm -rf "$work"
@@ -90,6 +90,25 @@ mv "$dir/nsss_FF.lib.new" "$dir/nsss_FF.lib"
 run_check "$sta" models "$dir" "$work/models.log"
 expect models "$work/models.log" models/corners
 
+# Shift models: SS without the arcs of scan_in, FF with scan_out[7] on the
+# other clock; and without the FF model
+dir=$(fresh shift_models)
+damage "$dir" nsss_shift_SS.lib awk '
+  /^    pin\(/ { scan = ($0 ~ /pin\("scan_in\[/) }
+  scan && /^      timing\(\) \{/ { skip = 1; depth = 0 }
+  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next }
+  { print }'
+damage "$dir" nsss_shift_FF.lib awk '
+  /^    pin\(/ { last = ($0 ~ /pin\("scan_out\[7\]"\)/) }
+  last { sub(/related_pin : "axi_clk"/, "related_pin : \"core_clk\"") } { print }'
+run_check "$sta" shift_models "$dir" "$work/shift_models.log"
+expect shift_models "$work/shift_models.log" lib/shift_SS/arcs lib/shift_SS/scan shift/SS/slack lib/shift_FF/scan
+
+dir=$(fresh no_shift_model)
+rm "$dir/nsss_shift_FF.lib"
+run_check "$sta" shift_models "$dir" "$work/no_shift_model.log"
+expect no_shift_model "$work/no_shift_model.log" "nsss_shift_FF.lib: missing or empty"
+
 # One tap cell dropped; one cell's VDD pin on VSS
 dir=$(fresh netlist)
 damage "$dir" nsss_all_cells.v awk '!done && /^ TAPCELL_ASAP7_75t_L .*\(\);$/ { done = 1; next } { print }'
@@ -119,9 +138,11 @@ damage "$dir" nsss.v awk '!done && /^ BUFx2_ASAP7_75t_L / { sub(/BUFx2_ASAP7_75t
 run_check "$sta" timing "$dir" "$work/link.log" HANDOFF_MODE=func
 expect link "$work/link.log" netlist/link
 
-# Shift SDC without the output delays of scan_out[0]
+# Shift SDC without the input delays of scan_in[6]. With scan_en held at 1 the
+# registers behind clock gates get no rising edge in OpenSTA, and of the scan
+# ports only scan_in[6] keeps a timed path in this check's reference.
 dir=$(fresh shift)
-damage "$dir" nsss_shift.sdc grep -v 'set_output_delay .*scan_out\[0\]'
+damage "$dir" nsss_shift.sdc grep -v 'set_input_delay .*scan_in\[6\]'
 run_check "$sta" timing "$dir" "$work/shift.log" HANDOFF_MODE=shift
 expect shift "$work/shift.log" sdc/shift/check_setup sdc/shift/slack
 

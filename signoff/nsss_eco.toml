@@ -45,11 +45,11 @@ figure = "hold_slack_ns"
 min = 0.005
 
 # Standard-cell energy per core cycle on the workload, in pJ, no higher than
-# release 1.1's figure from run r19 of d9b70b7, rounded up in the last place
+# release 1.2's figure from run r25 of 77a5e84, rounded up in the last place
 [[goal]]
 figure = "cell_energy_pj"
 value = "(power_mw - macro_power_mw) * period_ns"
-max = 49.338
+max = 39.076
 
 # The kit's models OR new data into old, and 64x28 has none: ours write plainly
 [[macro]]

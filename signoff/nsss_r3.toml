@@ -39,11 +39,11 @@ except = ["spare_c6_sdfh", "u_regs.abort_irq_enable$_SDFFE_PP0P_", "_081718_", "
 reason = "revision 3 is a change of function by metal only on revision 2: spare cells are rewired on M1 to M4; the renamed spare flip-flop and the three patch inputs that revision 2 wires on M5 are excepted"
 
 # Standard-cell energy per core cycle on the workload, in pJ, no higher than
-# release 1.1's figure from run r19 of d9b70b7, rounded up in the last place
+# release 1.2's figure from run r25 of 77a5e84, rounded up in the last place
 [[goal]]
 figure = "cell_energy_pj"
 value = "(power_mw - macro_power_mw) * period_ns"
-max = 49.340
+max = 39.076
 
 # The kit's models OR new data into old, and 64x28 has none: ours write plainly
 [[macro]]
