@@ -394,3 +394,105 @@ since an enable set at the pass start adds no cycle; an enable path has
 about 550 ps at 868.05 ps after a gated subtree of about 180 ps; revision 3
 touches only the register file; and the leakage at TT and the ungated
 flip-flops leave the one-tenth target within reach.
+
+Review of release 1.3
+---------------------
+
+One reviewer took the plan's section on the clock tree above the gates, with
+the requirements and the whole plan, and worked register-file accesses,
+readbacks, runs and resets in the wait through the new gates, and recomputed
+the enable, common-path, hold and power budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A handshake between the clocks cannot finish behind gates whose
+       enable is an OR of flags, since a falling level adds nothing to it.
+       Two energy readbacks in one idle stretch: the request rises and opens
+       the control's gate, the core raises its answer, the register file
+       takes the word and drops its request, but the control's gate stays
+       closed for the fall, so the answer stays high and the second readback
+       returns the first word or waits past 16 ``axi_clk`` cycles. The second
+       run's ``DONE`` is lost the same way.
+     - serious
+     - Each hold gate is open while a handshake level from the other domain
+       differs from the group's own answer (``handshake_open``), and its
+       enable is derived from every input that the group's next-state logic
+       reads. Each group asserts that no register behind its gate would
+       change while the gate is closed.
+     - The directed gate test (two runs in a row, two readbacks of different
+       words after ``DONE``) on the RTL in CI and on each final netlist in
+       ``make signoff``; sign-off's faults check and ``make
+       gate-test-selftest``, in which the test fails with
+       ``handshake_open`` dropped; the hold-gate assertions in every run of
+       the locked testbench
+   * - H2
+     - A core reset alone never reaches ``STATUS`` behind the register
+       file's new gate. With a run in its wait and the bus quiet,
+       ``core_rst_n`` is asserted, no write or core request arrives and
+       ``axi_rst_n`` stays high, so ``STATUS`` gets no edge, ``ABORTED``
+       stays 0 and revision 3's abort interrupt never rises.
+     - serious
+     - The other domain's reset as the group sees it is in each hold gate's
+       enable (``core_resetting`` in the register file, the AXI reset in the
+       control).
+     - The locked testbench's core reset alone in mid-run and revision 3's
+       bench; the directed gate test's core reset alone in the wait with
+       the bus quiet, before and after the first occurrence, with
+       ``ABORT_IRQ_ENABLE`` set on revision 3; the test fails with
+       ``core_resetting`` dropped (faults check and self-test)
+   * - H3
+     - One gate per unit at the root loses the common clock path that
+       neighbouring units share: at 250 ps of insertion with about 30 ps
+       shared, 5% OCV on the other 220 ps costs about 22 ps of setup at SS
+       and 10 ps of hold at FF on the lane-to-lane, lane-to-energy and
+       energy-to-bank paths, more than the 5 ps reserve.
+     - moderate
+     - Two levels a clock: one trunk gate above every unit gate, and the
+       unit gates at the middle of their sinks as in release 1.2. The short
+       paths between the ungated branch and a gated one are checked for hold
+       at FF in both modes with the reserve.
+     - Sign-off of revisions 1 and 2 with the reserve goals; ``make
+       branch_hold`` on each revision's final layout (ungated to gated,
+       gated to ungated, and into ``irq``, revision 3's path from
+       ``STATUS`` included)
+   * - H4
+     - Moving every spare flip-flop in a gated unit's region onto its gated
+       branch leaves the input's framing, which runs in the wait, with no
+       ungated spare near it. Of 65 always-clocked spare flip-flops only 8
+       would remain, all far from the west strip.
+     - moderate
+     - The spares near the input's framing, the control and the register
+       file stay ungated, at least four of the right clock within reach of
+       each group, and the spare check knows each spare's branch.
+     - The spare check after every stage, and its self-test, which fails on
+       a spare off its branch and on each group with fewer than four
+       ungated spares in reach
+   * - H5
+     - The plan still gave four-lane, 50,000-cell figures for the ECO
+       (about 2,000 instances and 2,304 accumulator endpoints), so its
+       reason for repairing revision 1 against 868.05 ps was false on its
+       own numbers.
+     - minor
+     - The figures are restated for 3 lanes and 89,306 cells (about 3,570
+       instances), with the reason given as the rounds' start and the
+       reserve for a change by metal only.
+     - None needed
+
+Cases that the reviewer worked and found sound: a subframe after a long wait
+opens the input's and the control's gates within two edges of its first
+sample; a register write in the wait lands on the edge after the port valid;
+the interval timer's registered end opens the control's gate for the edge
+that sees it; an ``axi_clk`` reset alone, both resets together, an abort
+through ``CONTROL``, scan shift in and out, and the first access after each
+reset; the enable of a gate near the root keeps about 250 ps at 868.05 ps;
+the enable's hold, since the leaf launches later than the gate's edge; and
+the one-twentieth target of about 2.19 mW at 1105.92 MHz, which asks the
+tree above the gates to fall from 1.86 to about 1.2 mW.

@@ -91,7 +91,8 @@ The period of 1152 MHz is 868.0556 ps, and revision 2 is constrained at
    * - LEF abstract
      - outline, pins, M7 supply straps, obstructions
    * - Liberty
-     - timing models of the final layout at SS and at FF
+     - timing models of the final layout at SS and at FF, in functional
+       mode and in scan shift
    * - netlists
      - without physical-only cells, with every cell, and with supply pins
        for LVS
@@ -105,7 +106,9 @@ The views of one revision belong together. The functional SDCs of the two
 revisions differ in the period, and their netlists in whatever the rounds
 changed (47 cells in r10, none in r12, r13 and r15), so views must not be mixed
 between them. The 38 read-back checks of each revision's views passed on
-r13, on r15 and, for all three revisions, on r19.
+r13, on r15 and, for all three revisions, on r19 and r25. Release 1.3 adds
+the shift models and their checks, 51 a revision, which passed on the views
+of revision 1 of r25's layout written with the new scripts.
 
 Release 1.1: spare cells and revision 3
 ---------------------------------------
@@ -321,6 +324,24 @@ without them (tried on r13's layout). The top must therefore derate the
 block's arcs itself, by the 5% that the block's sign-off uses. No port's
 path passes through an SRAM.
 
+Each revision has four Liberty models, ``nsss_SS.lib`` and ``nsss_FF.lib``
+for functional mode and ``nsss_shift_SS.lib`` and ``nsss_shift_FF.lib`` for
+scan shift at 100 MHz, each written in an OpenSTA session of its own. In the
+shift models every ``scan_in`` has setup and hold arcs and every ``scan_out``
+a clock-to-output arc at the clock of its chain (``core_clk`` for chains 0 to
+6, ``axi_clk`` for chain 7). ``scan_en`` has setup and hold arcs at both
+clocks and ``scan_mode`` has none. In shift the top holds both at 1, as the
+shift SDC does. Under that SDC each shift model gave the netlist's setup slack
+at every scan port to within 1.1 ps (revision 1 of r25's layout). Its
+clock-to-output arcs hold the late arrival only, so hold at an output read 7
+to 18 ps optimistic at FF. Release 1.2's models counted the SDC's 5 fF port load into every input
+pin's capacitance and made the clock-to-output tables up to 15.7 ps later
+at SS, because they were written after a timing update. Release 1.3 writes
+each model before anything else is timed, and its functional models
+therefore differ from release 1.2's. In shift mode ``scan_en`` is left
+free while the model is written, since a test enable held at 1 leaves the
+registers behind the clock gates without a clock in OpenSTA.
+
 Power
 -----
 
@@ -464,6 +485,50 @@ standard cells draw 0.078 of the active window, against 0.554 in release
 figure for all but 23,520 of every 22 million cycles. On r21's routed
 layout, 1.86 mW of the wait's standard-cell power was the root of the tree,
 0.64 mW the control's registers and 0.29 mW the register file's.
+
+The wait-power check of release 1.3 splits each window's standard-cell
+power into parts that must add up to the total within 1%. Run r26 applied
+it to release 1.2's final layouts (r25), and the wait reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait inside a run, r25 layout (r26 check)
+     - revision 1
+     - revision 2
+   * - clock tree above the gates
+     - 1.833 mW
+     - 1.909 mW
+   * - ungated control registers and their logic
+     - 0.635 mW
+     - 0.662 mW
+   * - ungated register file registers and their logic
+     - 0.278 mW
+     - 0.290 mW
+   * - ungated input registers and their logic
+     - 0.229 mW
+     - 0.238 mW
+   * - ungated spare flip-flops and their logic
+     - 0.085 mW
+     - 0.089 mW
+   * - reset synchronizers
+     - 0.008 mW
+     - 0.009 mW
+   * - clock gates
+     - 0.010 mW
+     - 0.010 mW
+   * - leakage (LVT and SLVT)
+     - 0.327 mW
+     - 0.327 mW
+   * - all standard cells
+     - 3.405 mW
+     - 3.533 mW
+
+Of the tree's 1.833 mW in revision 1, 1.496 mW is in buffers that reach only
+ungated flip-flops, many of them the 65 spare flip-flops spread over the die.
+Release 1.3 therefore moves most spares onto gated branches, gates the
+control's and the register file's held registers, and puts a trunk gate
+above the unit gates (plan, "Clock gating").
 
 Scan
 ----

@@ -420,11 +420,16 @@ the pin.
      - 4,000
      - 6,000
 
-The lanes' 2,304 accumulator endpoints alone exceed the ECO's allowance of
-4% of the cells, so a revision that closes just at 904 ps leaves the ECO no
-room. We therefore synthesize, place and repair against 868.05 ps and sign
-off at 904.22 ps, and every trial run records the endpoints that fail at
-868.05 ps.
+The ECO may touch 4% of the standard-cell instances, about 3,570 of the
+89,306 cells after synthesis, against 1,728 accumulator endpoints in the
+three lanes. A revision that closes just at 904 ps would still start the
+rounds with a long list of failing paths across the macro field, and a
+later change by metal only needs slack of its own. We therefore
+synthesize, place and repair against 868.05 ps and sign off at 904.22 ps,
+so that the rounds start from a layout that already meets 868.05 ps and
+the reserve for a change by metal only is kept (section "Reserve for a
+change by metal only"). Every trial run records the endpoints that fail
+at 868.05 ps.
 
 Clock gating
 ------------
@@ -432,13 +437,32 @@ Clock gating
 In the handset the NSSS comes once every 20 ms, about 22 million
 ``core_clk`` cycles, and an occurrence is folded in within 23,520 cycles. The
 block therefore waits for its next subframe for more than 99.8% of a run, and
-is idle between runs. Every unit of the datapath has its ``core_clk`` branch
-behind a gate of its own (``nsss_clock_gate``, an ICGx1 with its test enable
-on ``scan_en``), and each SRAM is clocked from the gated branch of the unit
-that owns it, so that in the wait and in idle no SRAM sees a clock edge.
+is idle between runs. Each clock is gated in two levels, so that in the wait
+only a small ungated branch near the register file, the control and the
+input sees an edge:
 
-A gate is open for an edge when any of a few registered flags is set in the
-cycle before it: the valid, state and pulse flags of its own unit, and the
+* A trunk gate on each clock (``u_core_trunk_gate`` at the top for
+  ``core_clk``, ``u_regs.u_trunk_gate`` for ``axi_clk``) is the first cell
+  of the gated tree. Its enable is the OR of the requests of every gate
+  below it, so it is open whenever one of them may open.
+* Below it, every datapath unit has a gate of its own (``nsss_clock_gate``,
+  an ICGx1 with its test enable on ``scan_en``), placed at the middle of its
+  sinks, and each SRAM is clocked from the gated branch of the unit that owns
+  it. The control and the register file have a hold gate for the registers
+  that hold through the wait, and the register file keeps its eight field
+  gates.
+* The ungated groups (the input's pin registers, framing and skid buffer,
+  the control's interval timer and registered inputs, the register file's
+  port side, the reset synchronizers and the ungated spare flip-flops) hang
+  from the clock port on a branch of their own.
+
+Keeping the unit gates below one trunk keeps the common clock path that
+neighbouring units share. A gate per unit at the root would leave about 220
+ps of each branch uncommon, which costs about 22 ps of setup at SS with 5%
+OCV on the paths between lanes, into the energy unit and into the banks.
+
+A unit gate is open for an edge when any of a few registered flags is set in
+the cycle before it: the valid, state and pulse flags of its own unit, and the
 valid flag of the unit upstream, which is the first to see the work. The
 enable is the OR of those flags, with no register of its own, so the gate
 opens at the first edge that the unit needs and no central schedule stands
@@ -448,7 +472,24 @@ them, and it closes only with every such flag at 0. Each gated unit checks
 this with an immediate assertion in its RTL (outside synthesis), which stops
 the simulation, so every run of the testbench covers it. The wrapper ORs into
 the enable every reset and flush that the unit's flip-flops obey, so a gated
-flip-flop sees each of them, and ``scan_en`` opens every gate for shift.
+flip-flop sees each of them, and ``scan_en`` opens every gate for shift. Each
+unit passes the same enable, with its resets, up to the trunk gate as its
+``clock_request``.
+
+The hold gates follow a stricter rule, since their registers hold state that
+the other clock domain reads and changes. Their enable is derived from every
+input that the group's next-state logic reads, and each group computes its
+next state in one ``always_comb`` block and asserts that no register would
+take a new value at an edge where its gate is closed. Two inputs are easy to
+miss. A handshake level from the other domain changes the group's state when
+it falls as well as when it rises, so the gate is open while that level
+differs from the group's own answer (``handshake_open``). For example, after
+an energy readback the register file drops ``rb_req`` and the control must
+see the fall to drop ``rb_ack`` and return to IDLE. The other domain's reset,
+as the group sees it, is in the enable too. A core reset alone sets
+``ABORTED`` and clears ``BUSY`` in the register file with the bus quiet, so
+the register file's hold gate is open while ``core_resetting`` is set, and
+the control's is open during an AXI reset.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +498,10 @@ flip-flop sees each of them, and ``scan_en`` opens every gate for shift.
      - opens for
      - resets and flushes
      - gated flip-flops
+   * - ``u_core_trunk_gate``
+     - a request of any gate below it
+     - core reset
+     - all those below
    * - ``u_input.u_rotate_gate``
      - a subframe in the framing (``in_frame``), a sample in the skid buffer,
        a valid bit in the rotation
@@ -497,13 +542,31 @@ flip-flop sees each of them, and ``scan_en`` opens every gate for shift.
      - the start, the scan, a read and its arrival, a field, the done pulse
      - datapath reset
      - 229
-   * - eight gates in ``u_regs``
-     - a write of the field (``axi_clk``)
+   * - ``u_control.u_hold_gate``
+     - a handshake level of the register file that differs from the
+       control's answer, a state other than IDLE and WAIT_READY, the release
+       wait or a ready occurrence in WAIT_READY, a pulse, a read or broadcast
+       in flight, a pass tag or drain, the edge after the drain, a written
+       occurrence, a running occurrence timer
+     - core reset, AXI reset
+     - 429
+   * - ``u_regs.u_trunk_gate``
+     - a request of the hold gate or of a field gate
+     - AXI reset
+     - all those below
+   * - ``u_regs.u_hold_gate``
+     - a write of ``CONTROL``, ``STATUS`` or ``ENERGY_ADDR``, a handshake
+       level of the core that the register file has yet to answer, the core
+       reset, a wanted readback, a core counter that differs from its copy
+     - AXI reset
+     - 269
+   * - eight field gates in ``u_regs``
+     - a write of the field
      - AXI reset
      - 104
 
-The flip-flops that stay on the clock ports are listed below, about 9% of
-the design's 11,709. Counts are from the synthesized netlist.
+Counts are from the synthesized netlist of release 1.3 (11,710 flip-flops).
+The flip-flops that stay on the clock ports are these:
 
 .. list-table::
    :header-rows: 1
@@ -520,36 +583,62 @@ the design's 11,709. Counts are from the synthesized netlist.
      - a subframe starts at the pin registers, and the framing must take its
        first sample at the next edge, before any enable could open; the
        ready flip-flop never sits behind a gate (reset rule above)
-   * - ``u_control``
-     - 448
-     - sequencing state, the cross-domain handshakes, and the timers that
-       run in the wait (``OCCURRENCE_INTERVAL``)
-   * - ``u_regs`` outside its field gates
-     - 401
-     - AXI4-Lite handshakes and readies, status and the levels of the
-       handshakes with the core
-   * - spare flip-flops
-     - 65
-     - on the clock ports, so that a change by metal can use one in either
-       domain
+   * - ``u_control``: interval timer, back-end reset, registered
+       ``occ_ready``, ``shadow_loaded`` and ``occ_written``
+     - 20
+     - the timer counts through the wait (``OCCURRENCE_INTERVAL``); the
+       back-end reset opens the datapath gates; the registered inputs are
+       terms of the hold gate's enable
+   * - ``u_regs``: pin registers, readies, response and read data, the
+       candidate stream, ``irq``
+     - 132
+     - the first transfer after a quiet stretch is taken as before, and
+       every response and port register answers in the cycle that the
+       interface gives
+   * - ungated spare flip-flops
+     - 21
+     - spares near the three ungated groups, so that a change by metal can
+       add a register there that runs in the wait (section "Spare cells")
 
-A gate's enable is timed as the ICG's clock-gating check. Its clock pin is
-reached earlier than the registers below it by the depth of the gated
+A unit gate's enable is timed as the ICG's clock-gating check. Its clock pin
+is reached earlier than the registers below it by the depth of the gated
 subtree, while the flags that form the enable sit behind the same gate or
-upstream, so the path loses that depth and one OR tree from the period.
+upstream, so the path loses that depth and one OR tree from the period. The
+trunk gate loses more. Its clock pin sees the edge after the root's first
+stage, about 40 ps from the port, while its request flags are launched from
+leaves at about 300 ps of insertion (SS), and their OR comes back across the
+die, up to about 150 um of wire. At 868.05 ps the budget is
 
-The tree builder places each gate at the middle of the sinks that it drives
-and builds a subtree below it, treating the gate as one sink of the root
-tree. It balances those branches against the ungated registers only
-roughly, so ``flow/cts.tcl`` measures the mean arrival of each branch (the
-registers below one gate, or a clock's ungated registers) and gives every
-branch more than 8 ps ahead of the latest ones delay buffers at its entry.
-A register that the builder hung on an upper level of the tree, more than
-15 ps ahead of its branch, moves to the nearest leaf of that branch. On the
-final layout ``scripts/clock_report.tcl`` takes the spread of each clock's
-register arrivals, gated and ungated together, at SS and FF, and holds it
-to release 1.1's (run r19: 61.9 ps for ``core_clk`` and 69.6 ps for
+.. math::
+
+   868.05 - 26.04 - (300 - 40) - 150 = 432 \text{ ps}
+
+for the flag's clock-to-output, the unit's enable logic, the OR of up to 21
+requests and the wire, where 26.04 ps is the setup uncertainty (3%) and
+150 ps stands for the wire back and the gate's setup. Where an enable does
+not fit, its flag is taken one register stage earlier, from the unit
+upstream. Every gate, at either level, is open at or before the first edge
+that brings work to the registers below it, because each request is its
+gate's own enable.
+
+The tree builder places each gate's subtree below it, treating the gate as
+one sink of the tree above. It balances those branches against the ungated
+registers only roughly, so ``flow/cts.tcl`` measures the mean arrival of each
+branch (the registers below one gate, or a clock's ungated registers) and
+gives every branch more than 8 ps ahead of the latest ones delay buffers at
+its entry. A register that the builder hung on an upper level of the tree,
+more than 15 ps ahead of its branch, moves to the nearest leaf of that
+branch. On the final layout ``scripts/clock_report.tcl`` takes the spread of
+each clock's register arrivals, gated and ungated together, at SS and FF, and
+holds it to release 1.1's (run r19: 61.9 ps for ``core_clk`` and 69.6 ps for
 ``axi_clk`` at SS, 36.1 and 43.2 ps at FF).
+
+A short path from an ungated register to a gated one, or back, crosses from
+one branch to the other near the root. Examples are the register file's pin
+registers into its held fields, the control's interval timer into its
+counters and, in revision 3, ``STATUS`` to the ``irq`` register. Sign-off
+checks their hold with every other path, and ``make branch_hold`` reports the
+worst of each class at FF in both modes and fails below the reserve of 5 ps.
 
 Floorplan
 ---------
@@ -616,6 +705,22 @@ scan_replace fails on ASAP7. Clock gates are ICGx1 cells behind
 ``nsss_clock_gate``, with their test enable on ``scan_en``. A chain never ends
 on a synchronizer's first stage. ``scan_out`` is gated by ``scan_mode``.
 
+The trunk and hold gates have a directed test of their own. It runs case
+``single`` twice in a row with ``IRQ_ENABLE`` set and checks ``STATUS``,
+``irq``, the packet and ``CANDIDATE0`` to ``3`` each time. After ``DONE`` it
+reads back two energy words, each within 16 ``axi_clk`` cycles of its
+``ENERGY_ADDR`` write. Then a run of two occurrences waits for a subframe
+and ``core_rst_n`` is pulled low for 8 cycles, once before the first
+subframe and once after it. ``STATUS`` must show ``ABORTED`` without
+``BUSY``, and ``irq`` must rise on revision 3 only. After each step the bus
+stays quiet for 300 core cycles, and the four new gates must make no edge
+in the next 256. We count the edges of every ``ICGx1`` output by its
+instance path, which reads the same in the RTL and in the final netlist, so
+the ports judge in both. CI runs the test on the RTL of revisions 1 and 3,
+and sign-off on each revision's final netlist. Two fault patches drop the
+handshake and core reset terms of the hold gates, and the test must fail on
+each.
+
 Spare cells
 -----------
 
@@ -672,29 +777,38 @@ The spares go in after global placement (``flow/spares.tcl``), since
 ``remove_buffers`` there would delete the spare buffers and the tie repair
 would give every tied pin a tie cell of its own. Gates, tie cells and tie
 nets are dont_touch. The flip-flops are held by their FIXED status only,
-because the tree builder stops on a dont_touch sink (ODB-0370). A
-flip-flop placed within 9 um of the box of the middle 80% of the ``u_regs``
-cells takes ``axi_clk``, so that a second change of the register file by
-metal still finds a new register near it after revision 3 has taken one.
-The reach comes from revision 3. Its new register lies inside that box
-with nets of up to 42.5 um (half the perimeter of their pins' box), and
-9 um out in x and in y adds at most 18 um, which stays under the 60.8 um of
-the longest new net that its metal route made. Every other flip-flop takes
-the clock of most of the eight flip-flops nearest to its cluster. On
-release 1.1's floorplan this gives 7 on ``axi_clk`` and 58 on ``core_clk``,
-against 2 and 63 with the majority alone. A spare flip-flop's clock pin is
-on the clock port's own net, even where its neighbours sit behind a clock
-gate, so that it ends on an ungated leaf of the tree, its SE is on
-``scan_en``, and the stitching puts it in a chain of its clock like any
-other flip-flop. Its D input is tied low.
+because the tree builder stops on a dont_touch sink (ODB-0370).
+
+A spare flip-flop takes the clock branch of the registers around it, so that
+a new register in a gated unit is clocked only while that unit works. Its
+clock pin goes on the gated net of the main gate (a lane's ``u_lane_gate``)
+of the unit that owns most of the eight flip-flops nearest to its cluster.
+Trunk gates, hold gates and the register file's field gates are never taken.
+Three ungated groups keep spare flip-flops on the clock port's own net: the
+input's framing on ``core_clk`` (its ungated flip-flops in ``u_input``), the
+control on ``core_clk`` (``u_control``) and the register file on
+``axi_clk`` (``u_regs``). A flip-flop within 9 um of the box of the middle
+80% of a group's cells serves that group, a group with fewer than four in
+reach takes its nearest four, and one in reach of two groups goes to the
+group with fewer so far. The reach comes from revision 3. Its new register
+lies inside the register file's box with nets of up to 42.5 um (half the
+perimeter of their pins' box), and 9 um out in x and in y adds at most
+18 um, which stays under the 60.8 um of the longest new net that its metal
+route made. A metal-only change that needs a register which must hold or
+change while a unit's gate is closed takes an ungated spare. With release
+1.3's netlist 44 flip-flops take 14 unit gates and 21 stay ungated. A spare
+flip-flop's SE is on ``scan_en``, its D is tied low, and the stitching puts
+it in a chain of its clock like any other flip-flop.
 
 ``build/nsss/spares.txt`` lists every spare with its master, place,
-orientation, cluster and clock as inserted. ``scripts/check_spares.tcl``
-compares each stage's database with it, and the stage fails if a spare has
-moved, changed or gone, a tied pin has left its tie net, an output drives a
-net, a flip-flop has lost its chain, its ``scan_en`` or its ungated clock, or
-fewer than four flip-flops on ``axi_clk`` lie within reach of the register
-file.
+orientation, cluster, clock and branch (``ungated`` or the gate's name).
+``scripts/check_spares.tcl`` compares each stage's database with it. It
+traces each flip-flop's clock pin back through buffers and inverters to the
+first gate or a port, and the stage fails if a spare has moved, changed or
+gone, a tied pin has left its tie net, an output drives a net, a flip-flop is
+off its branch or has lost its chain or ``scan_en``, or a group has fewer
+than four ungated spares of its clock within reach. Revision 3's new
+register takes an ungated ``axi_clk`` spare.
 
 Closure of the first revision
 -----------------------------

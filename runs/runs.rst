@@ -245,3 +245,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router) for every revision; drc and routing pass for all three
      - r24's final databases byte for byte; wait 0.078 of active (own check, all three)
+   * - r26 (wait-power split on r25's layouts, release 1.2)
+     - 5e4d57b (check), 77a5e84 (layouts)
+     - own check on the final layouts of revisions 1 and 2
+     - not timed
+     -
+     -
+     -
+     -
+     - wait 0.078 of active, over the 0.05 bar of release 1.3 (expected baseline); 1.833 of 3.405 mW in the tree above the gates
