@@ -197,7 +197,7 @@ signoff-revision1:
 	@status=0; \
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/nsss.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) -k power-sources clock_report clock-polarity figures scan_sim xcheck hold_report pictures wait_power wait-power-selftest \
-	  gate-test-netlist || status=1; \
+	  gate-test-netlist branch_hold || status=1; \
 	exit $$status
 
 # The rounds extract their input themselves here, since revision 1's
@@ -279,3 +279,4 @@ include tests/bench.mk
 include flow/metal.mk
 include flow/wait_power.mk
 include flow/gate_test.mk
+include flow/branch_hold.mk

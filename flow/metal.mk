@@ -92,7 +92,7 @@ r3-signoff: r3-sources
 
 # Own checks of revision 3, on its final layout and sign-off's parasitics
 r3-own-checks: r3-clock-report r3-clock-polarity r3-figures r3-scan-sim r3-frozen xcheck-r3 r3-selftest r3-wait-power \
-  r3-gate-test-netlist
+  r3-gate-test-netlist r3-branch-hold
 
 r3-clock-polarity:
 	$(MAKE) --no-print-directory clock-polarity POLARITY_ODB=$(R3_DIR)/6_final.odb

@@ -114,7 +114,7 @@ eco-signoff:
 REVISION_DIR := $(BUILD_DIR)
 
 .PHONY: eco-own-checks eco-clock-report eco-figures eco-scan-sim
-eco-own-checks: eco-clock-report eco-clock-polarity eco-figures eco-scan-sim eco-wait-power eco-gate-test-netlist
+eco-own-checks: eco-clock-report eco-clock-polarity eco-figures eco-scan-sim eco-wait-power eco-gate-test-netlist eco-branch-hold
 
 eco-clock-polarity:
 	$(MAKE) --no-print-directory clock-polarity POLARITY_ODB=$(ECO_DIR)/6_final.odb
