@@ -109,6 +109,8 @@ module nsss #(
   logic [7:0]           bank_request;
   logic                 peak_request;
   logic                 control_request;
+  logic                 input_wake;
+  logic                 control_wake;
 
   // Front end
   logic        run_start;
@@ -152,7 +154,8 @@ module nsss #(
     .sample_symbol (sample_symbol),
     .sample_last   (sample_last),
     .sample_data   (sample_data),
-    .clock_request (input_request)
+    .clock_request (input_request),
+    .wake_request  (input_wake)
   );
 
   nsss_fft u_fft (
@@ -390,15 +393,39 @@ module nsss #(
     .peak_rd_data        (peak_rd_data),
     .peak_done           (peak_done),
     .datapath_rst        (datapath_rst),
-    .clock_request       (control_request)
+    .clock_request       (control_request),
+    .wake_request        (control_wake)
   );
 
-  // The trunk gate opens whenever one of the gates below it may open. Each
-  // request is that gate's own enable with its resets and flushes.
+  // The trunk gate opens whenever one of the gates below it may open. The OR
+  // of every gate's request crosses the die, so it is registered, and the
+  // trunk gate is open in the cycle after any request and in every cycle in
+  // which a register outside the trunk could raise one. With the trunk
+  // closed on the edge before, no register behind it has changed, so a
+  // request can only rise through those outside terms. The assertion below
+  // checks that no request is ever set while the trunk is closed.
+  logic core_trunk_request;
+  logic core_trunk_pending;
   logic core_trunk_open;
 
-  assign core_trunk_open = input_request | fft_request | buffer_request | broadcast_request | (|lane_request) |
-                           energy_request | (|bank_request) | peak_request | control_request;
+  assign core_trunk_request = input_request | fft_request | buffer_request | broadcast_request | (|lane_request) |
+                              energy_request | (|bank_request) | peak_request | control_request;
+
+  always_ff @(posedge core_clk) begin
+    core_trunk_pending <= core_trunk_request;
+  end
+
+  assign core_trunk_open = core_trunk_pending | input_wake | control_wake | datapath_rst;
+
+`ifndef SYNTHESIS
+  // Trunk closed: no gate below it may open
+  always @(posedge core_clk) begin
+    if (!(core_trunk_open || core_rst || scan_en)) begin
+      assert (!core_trunk_request)
+        else $fatal(1, "nsss: core trunk gate closed with a request of a gate below it");
+    end
+  end
+`endif
 
   nsss_clock_gate u_core_trunk_gate (
     .clk     (core_clk),

@@ -67,7 +67,8 @@ module nsss_control #(
   input  logic                        peak_done,
 
   output logic                        datapath_rst,
-  output logic                        clock_request
+  output logic                        clock_request,
+  output logic                        wake_request
 );
 
   localparam int PASSES = (504 + NUM_LANES - 1) / NUM_LANES;
@@ -652,8 +653,12 @@ module nsss_control #(
     .gclk    (hold_clk)
   );
 
-  // Trunk gate's share
+  // Trunk gate's share. The wake request holds every term of the enable that
+  // reads a register outside the trunk: the register file's handshake levels,
+  // the AXI reset and the ungated registered inputs.
   assign clock_request = hold_open || rst || axi_in_reset;
+  assign wake_request = handshake_open | (state == WAIT_READY && occ_ready_q) | shadow_loaded_q | occ_written_q |
+                        axi_in_reset;
 
 `ifndef SYNTHESIS
   // Gate closed: no register behind it would take a new value

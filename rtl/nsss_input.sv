@@ -28,7 +28,8 @@ module nsss_input
   output logic [3:0]  sample_symbol,
   output logic        sample_last,
   output logic [27:0] sample_data,
-  output logic        clock_request
+  output logic        clock_request,
+  output logic        wake_request
 );
 
   typedef struct packed {
@@ -276,8 +277,10 @@ module nsss_input
 
   assign rotate_open = in_frame || skid_count != 2'd0 || rotate_valid != 4'd0;
 
-  // Trunk gate's share
+  // Trunk gate's share. The framing and the skid buffer are on the free
+  // clock, so they can open the rotation while the trunk is closed.
   assign clock_request = rotate_open || rst || flush;
+  assign wake_request = in_frame || skid_count != 2'd0;
 
   nsss_clock_gate u_rotate_gate (
     .clk     (gate_clk),
