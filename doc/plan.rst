@@ -443,8 +443,9 @@ input sees an edge:
 
 * A trunk gate on each clock (``u_core_trunk_gate`` at the top for
   ``core_clk``, ``u_regs.u_trunk_gate`` for ``axi_clk``) is the first cell
-  of the gated tree. Its enable is the OR of the requests of every gate
-  below it, so it is open whenever one of them may open.
+  of the gated tree. It is open whenever one of the gates below it may
+  open. The register file's trunk takes the OR of their enables, and the
+  core's trunk a registered form of it that is described below.
 * Below it, every datapath unit has a gate of its own (``nsss_clock_gate``,
   an ICGx1 with its test enable on ``scan_en``), placed at the middle of its
   sinks, and each SRAM is clocked from the gated branch of the unit that owns
@@ -499,7 +500,9 @@ the control's is open during an AXI reset.
      - resets and flushes
      - gated flip-flops
    * - ``u_core_trunk_gate``
-     - a request of any gate below it
+     - a request of any gate below it in the cycle before, the input's
+       framing or a held sample, the control's handshake levels and
+       ungated inputs, the back-end reset
      - core reset
      - all those below
    * - ``u_input.u_rotate_gate``
@@ -577,6 +580,9 @@ The flip-flops that stay on the clock ports are these:
    * - reset synchronizers
      - 8
      - they make the resets that open the gates
+   * - ``core_trunk_pending``
+     - 1
+     - it holds the trunk open for the cycle after a request
    * - ``u_input``: pin registers, framing, run state, skid buffer, store
        credit, drop counter, ``s_axis_tready``
      - 165
@@ -603,23 +609,36 @@ The flip-flops that stay on the clock ports are these:
 A unit gate's enable is timed as the ICG's clock-gating check. Its clock pin
 is reached earlier than the registers below it by the depth of the gated
 subtree, while the flags that form the enable sit behind the same gate or
-upstream, so the path loses that depth and one OR tree from the period. The
-trunk gate loses more. Its clock pin sees the edge after the root's first
-stage, about 40 ps from the port, while its request flags are launched from
-leaves at about 300 ps of insertion (SS), and their OR comes back across the
-die, up to about 150 um of wire. At 868.05 ps the budget is
+upstream, so the path loses that depth and one OR tree from the period.
+
+The trunk gate loses more. Its clock pin sees the edge after the root's
+first stage, while the flags are launched from leaves at the full
+insertion, and their OR comes back across the die. On the tree stage of
+run r27 at 868.05 ps the trunk's clock pin was at 89 ps and a peak-unit
+flag at 462 ps (SS), which leaves
 
 .. math::
 
-   868.05 - 26.04 - (300 - 40) - 150 = 432 \text{ ps}
+   868.05 - 27.2 - (462 - 89) - 39.7 + 11.7 = 440 \text{ ps}
 
-for the flag's clock-to-output, the unit's enable logic, the OR of up to 21
-requests and the wire, where 26.04 ps is the setup uncertainty (3%) and
-150 ps stands for the wire back and the gate's setup. Where an enable does
-not fit, its flag is taken one register stage earlier, from the unit
-upstream. Every gate, at either level, is open at or before the first edge
-that brings work to the registers below it, because each request is its
-gate's own enable.
+for the flag's clock-to-output, its unit's enable logic, the OR of 21
+requests and the wire, where 27.2 ps is the setup uncertainty, 39.7 ps the
+gate's setup and 11.7 ps the common path's credit. A plain OR of the
+requests took 538 ps and missed by 99 ps after repair. The OR of every
+request therefore goes into an ungated register (``core_trunk_pending``), an
+ordinary register-to-register path, and the trunk gate's enable is that
+register ORed with the few terms that read a register outside the trunk:
+the input's framing and skid buffer (``in_frame``, a sample held), the
+control's handshake levels, its ungated registered inputs and the AXI
+reset, and the back-end reset. This is correct because a request can only
+rise in two ways. If a gate below the trunk was open on the last edge, some
+request was set in the cycle before, and the register holds it now. If none
+was, no register behind the trunk has changed, and only a register outside
+it can raise a request. The trunk then stays open one cycle after the last
+request. An assertion at the top checks at every edge that no request is
+set while the trunk is closed, and with the input's framing left out of the
+enable the ``single`` run stops on it. Every gate, at either level, is open
+at or before the first edge that brings work to the registers below it.
 
 The tree builder places each gate's subtree below it, treating the gate as
 one sink of the tree above. It balances those branches against the ungated

@@ -32,8 +32,13 @@ final databases are byte for byte those of runs r23 and r24
 (`runs/r23_gated_signoff.rst`, `runs/r24_release.rst`). The released
 databases and views are r25's, from the build host.
 
+Release 1.3 (the clock tree above the gates, in the wait) is in work and
+**not signed off**: its RTL, checks and documents are in the commits after
+42b4f6d, but no `make release` of it has run (section "What is closed and
+what is open"). Release 1.2 stays the signed-off release.
+
 Release 1.1 (commit d9b70b7, run r19, `runs/r19_release.rst`) is the
-release before it. One `make release NUM_THREADS=10`, which is
+release before release 1.2. One `make release NUM_THREADS=10`, which is
 `make signoff` with `--release` on every sign-off, from a clean clone of
 that commit on an empty build folder, gave `SIGNOFF PASS nsss` (revision 1,
 1105.92 MHz), `SIGNOFF PASS nsss-eco` (revision 2, 1152 MHz) and `SIGNOFF
@@ -137,6 +142,76 @@ same in all three. The second host's figures (r16) are in
 The design is flat, so there is no timing across a hierarchy to check.
 
 ## What is closed and what is open
+
+### Release 1.3
+
+Release 1.3 gates each clock in two levels, so that in the wait only a
+small ungated branch sees an edge: a trunk gate on each clock above every
+unit gate, hold gates for the control's and the register file's registers
+that hold through the wait, and most spare flip-flops on the gated branch
+of the unit around them (specification and plan, "Clock gating" and "Spare
+cells"; design review findings H1 to H5).
+
+Closed, at the commits after 42b4f6d:
+
+- The wait-power check splits each window's standard-cell power into the
+  tree above the gates, the gates, the ungated registers with their logic
+  by group, the gated units and leakage by Vt class, and fails when the
+  parts miss the total by more than 1% (a self-test drops one part). Its bar
+  is one twentieth of the active window. Run r26 applied it to release
+  1.2's layouts (`runs/r26_wait_power_baseline.rst`): the wait is 0.078 of
+  active, and 1.83 of its 3.41 mW is the tree above the gates.
+- The RTL with both gate levels and the two hold gates. Each hold group
+  computes its next state and asserts that nothing behind its closed gate
+  would change. Every locked bench run passes on it (12 of 12, 22,923
+  cycles an occurrence), and so do the 3- and 5-lane runs, both four-state
+  checks and revision 3's bench with its rebased RTL patch. Coverage and
+  mutants pass in sign-off's CI checks.
+- The directed gate test (`tb/nsss_gate_tb.sv`, `make gate-test`,
+  `gate-test-r3`): two runs in a row with DONE and the interrupt, two
+  readbacks of different words after DONE, and a core reset alone in the
+  wait, each followed by a check that the four new gates make no edge. It
+  passes on the RTL of revisions 1 and 3, fails on both fault patches
+  (`make gate-test-selftest`, and sign-off's faults check), and runs on each
+  final netlist in `make signoff`.
+- Spare flip-flops on gated branches, at least four ungated of the right
+  clock near each ungated group, and a spare check that traces each spare's
+  branch, with self-tests for a spare off its branch and for each group.
+- The hold report across the branches (`make branch_hold`), in `make
+  signoff` for all three revisions.
+- Liberty of scan shift beside the functional models in the hand-off,
+  with read-back checks (51 a revision on r25's layout).
+- The energy goals at release 1.2's figures (r25) in all three
+  configurations.
+
+Open:
+
+- No layout of release 1.3 has been signed off, so none of its targets has
+  a figure yet: the wait and idle at one twentieth of active, the energy
+  goals, the trunk enable's timing at 868.05 ps, the clock slew margin of
+  55 ps, the spread and skew, the hold across the branches, and revision
+  3's mask set on the new base. A development build of 0ef16f0 to ad252c7
+  was started on the build host (run r27); its record is
+  `runs/r27_two_level_development.rst`.
+- Revision 3's `[frozen]` exceptions in `signoff/nsss_r3.toml` name
+  instances of release 1.2's netlist and need the names of the new one.
+
+Weaknesses found and left:
+
+- The directed gate test does not see a narrower fault of the handshake
+  term (an exclusive OR turned into "request and not answer"), since the
+  control's READBACK state and any register write keep the gates open over
+  the falling level in its scenarios; the fault patch removes the whole
+  term and is caught.
+- The gate test runs with the RTL's assertions off, so that the ports judge
+  the RTL as they judge the netlist. The locked bench runs them.
+- The clock report reads the kit's clock-gate view as shipped, in which a
+  gate with its test enable held passes no rising edge, so its shift-mode
+  figures cover the ungated registers only. The hold report and sign-off
+  time the gated registers in shift mode with an edited view.
+- The hand-off models' clock-to-output arcs hold the late arrival only, so
+  hold at an output reads 7 to 18 ps optimistic at FF in shift mode, and
+  the reset arcs count a clock latency that the SDC leaves out.
 
 ### Release 1.2
 
@@ -336,7 +411,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the clock polarity check and its failing self-test on the global placement, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the directed gate test on the RTL of revisions 1 and 3 and its fault self-test, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the clock polarity check and its failing self-test on the global placement, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS at 10 threads, then two branches side by side: `signoff run --record` of revision 1 with its own checks, and ECO rounds 1 and 2, revision 3 by metal only, and the sign-offs (5 threads each) and own checks of revisions 2 and 3 side by side; then revision 3's record and the stage digests |
 | `make release` | `make signoff` with `--release` on the three sign-offs, whose record check reads the committed `runs/signoff.csv` |
 | `make bench`, `bench-lanes`, `xcheck` | the bench runs in Verilator, the bench at 3 and 5 lanes, the four-state reset check in Icarus |
@@ -346,9 +421,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make eco-frozen`, `eco-records` | macros and supply grid of each round against revision 1, and the record of each round |
 | `make clock_report`, `figures`, `scan_sim`, `hold_report`, `pictures` | own checks and reports of the final layout; `pictures` draws the placement by unit, the routed layout and the clock gating (`gating.png`) |
 | `make clock-polarity`, `clock-polarity-selftest` | every clock gate, flip-flop and SRAM clock pin of a database (`POLARITY_ODB=`, by default `6_final.odb`) must reach `core_clk` or `axi_clk` through buffers and gate outputs only, with no inverter, tie or falling-edge flip-flop; the self-test inserts an inverter before a gate's clock, ties a spare's clock and swaps in a falling-edge flip-flop, and each copy must fail (`eco-clock-polarity`, `r3-clock-polarity` for revisions 2 and 3) |
-| `make wait_power`, `eco-wait-power`, `r3-wait-power`, `wait-power-selftest` | standard-cell power of a revision's final layout in a busy occurrence, a wait and idle, against the one-tenth target; the self-test offers a subframe in the wait, which the state check must refuse |
+| `make wait_power`, `eco-wait-power`, `r3-wait-power`, `wait-power-selftest` | standard-cell power of a revision's final layout in a busy occurrence, a wait and idle, split by part, against the one-twentieth target; the self-tests offer a subframe in the wait, which the state check must refuse, and drop one part of the split |
+| `make gate-test`, `gate-test-r3`, `gate-test-selftest`, `gate-test-netlist` | the directed test of the trunk and hold gates on the RTL of revisions 1 and 3, its two fault patches, and the test on a final netlist (`eco-`, `r3-gate-test-netlist` for revisions 2 and 3) |
+| `make branch_hold`, `branch-hold-selftest` | worst hold at FF in both modes from ungated to gated registers, back, and into `irq`, against the 5 ps reserve (`eco-`, `r3-branch-hold`) |
 | `make power-sources`, `power-sources-write` | check that both sign-off configurations hold the feed points that the grid stage generates, or copy them in |
-| `make handoff` | GDS, LEF, Liberty (SS, FF), netlists, SPEF and standalone SDC of every revision (`handoff-rev1`, `-rev2`, `-rev3`), each read back by a tool |
+| `make handoff` | GDS, LEF, Liberty (SS, FF, functional and shift), netlists, SPEF and standalone SDC of every revision (`handoff-rev1`, `-rev2`, `-rev3`), each read back by a tool |
 | `make r3-sources`, `bench-r3`, `xcheck-r3`, `r3-mutants` | revision 3's RTL and bench from their patches in `eco/r3/`, its bench, its four-state reset check, and the hand mutants of its new logic |
 | `make r3`, `r3-signoff`, `r3-own-checks`, `r3-record` | revision 3 by metal only on revision 2 into `build/nsss_r3/`, its sign-off, its own checks, and its record (`R3_RECORD_DIR=runs/r3` to commit it) |
 | `make digests` | the SHA-256 of every stage output into `build/digests.txt`, for a run record |
