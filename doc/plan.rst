@@ -602,7 +602,7 @@ The flip-flops that stay on the clock ports are these:
        every response and port register answers in the cycle that the
        interface gives
    * - ungated spare flip-flops
-     - 21
+     - 20 (run r27)
      - spares near the three ungated groups, so that a change by metal can
        add a register there that runs in the wait (section "Spare cells")
 
@@ -814,8 +814,9 @@ lies inside the register file's box with nets of up to 42.5 um (half the
 perimeter of their pins' box), and 9 um out in x and in y adds at most
 18 um, which stays under the 60.8 um of the longest new net that its metal
 route made. A metal-only change that needs a register which must hold or
-change while a unit's gate is closed takes an ungated spare. With release
-1.3's netlist 44 flip-flops take 14 unit gates and 21 stay ungated. A spare
+change while a unit's gate is closed takes an ungated spare. On the
+placement of development run r27 45 flip-flops take 15 unit gates and 20
+stay ungated. A spare
 flip-flop's SE is on ``scan_en``, its D is tied low, and the stitching puts
 it in a chain of its clock like any other flip-flop.
 

@@ -254,3 +254,12 @@ clock tree use ideal clocks, so they are estimates.
      -
      -
      - wait 0.078 of active, over the 0.05 bar of release 1.3 (expected baseline); 1.833 of 3.405 mW in the tree above the gates
+   * - r27 (release 1.3 development, make signoff at 10 threads on a clean clone)
+     - 1f96d9b
+     - finish; revision 1's sign-off had ended all checks but faults and record
+     - +17.0 / 0 (closure's extraction)
+     - -7.5 at FF (closure); -7.2 at FF in sign-off, core_clk to the register file's hold branch
+     - +4.3, 0 (closure's extraction)
+     - 0
+     - 0 (router)
+     - 45 of 65 spare flip-flops gated; 32 clock gates in two levels

@@ -28,6 +28,7 @@ units = [str(name) for name in data["units"]]
 cell_boxes = data["cell_boxes"]
 cell_units = data["cell_units"]
 cell_gating = data["cell_gating"]
+cell_spare = data["cell_spare"]
 macro_names = [str(name) for name in data["macro_names"]]
 macro_boxes = data["macro_boxes"]
 macro_gating = data["macro_gating"]
@@ -59,7 +60,7 @@ gated_colour = 0x1f77b4
 ungated_colour = 0xd62728
 
 # Gating classes, as scripts/layout_shapes.py numbers them
-GATED, UNGATED, GATE = 1, 2, 3
+GATED, UNGATED, GATE, TRUNK = 1, 2, 3, 4
 
 # Sizes follow the die, so that another block reads the same. The stroke
 # font advances about 0.9 of the text size a character.
@@ -70,7 +71,8 @@ margin = round(1.5 * text_size)
 rule = round(0.15 * text_size)
 
 # Legends. Every picture gets the width of the longest one, so that they
-# have the same size. A line without a colour is a heading.
+# have the same size. A line without a colour is a heading. The spare
+# flip-flops are counted among the flip-flops as well.
 unit_legend = [(name, unit_colours[index], "solid") for index, name in enumerate(units)]
 unit_legend += [("clock tree", clock_colour, "solid"), ("SRAM", ink, "frame")]
 layer_legend = [(name, layer_colours[name], "solid") for name in signal_layers]
@@ -80,11 +82,15 @@ gating_legend = [
     ("flip-flops", None, None),
     (f"gated {numpy.count_nonzero(cell_gating == GATED)}", gated_colour, "solid"),
     (f"ungated {numpy.count_nonzero(cell_gating == UNGATED)}", ungated_colour, "solid"),
+    ("spare flops", None, None),
+    (f"gated {numpy.count_nonzero(cell_spare & (cell_gating == GATED))}", gated_colour, "spare"),
+    (f"ungated {numpy.count_nonzero(cell_spare & (cell_gating == UNGATED))}", ungated_colour, "spare"),
     ("SRAMs", None, None),
     (f"gated {numpy.count_nonzero(macro_gating == GATED)}", gated_colour, "frame"),
     (f"ungated {numpy.count_nonzero(macro_gating == UNGATED)}", ungated_colour, "frame"),
     ("clock gates", None, None),
-    (f"ICG {numpy.count_nonzero(cell_gating == GATE)}", ink, "marker"),
+    (f"trunk {numpy.count_nonzero(cell_gating == TRUNK)}", ink, "trunk"),
+    (f"unit/hold {numpy.count_nonzero(cell_gating == GATE)}", ink, "gate"),
 ]
 legend_width = 1.6 * text_size + max(len(label) for label, colour, style
                                      in unit_legend + layer_legend + gating_legend) * char_width
@@ -94,11 +100,34 @@ def frame_region(box, width):
     return pya.Region(box) - pya.Region(box.enlarged(-width, -width))
 
 
-def marker_region(x, y, radius, width):
-    # A diamond ring, which leaves the cells beneath it in view
-    diamond = pya.Region(pya.Polygon([pya.Point(round(x - radius), round(y)), pya.Point(round(x), round(y + radius)),
-                                      pya.Point(round(x + radius), round(y)), pya.Point(round(x), round(y - radius))]))
-    return diamond - diamond.sized(-width)
+# Markers are rings, which leave the cells beneath them in view: a diamond
+# on a unit or hold gate, a larger and heavier square on a trunk gate and a
+# circle on a spare flip-flop
+def ring_region(polygon, width):
+    region = pya.Region(polygon)
+    return region - region.sized(-width)
+
+
+def marker_box(x, y, radius):
+    return pya.Box(round(x - radius), round(y - radius), round(x + radius), round(y + radius))
+
+
+def gate_region(x, y, size):
+    radius = 0.6 * size
+    return ring_region(pya.Polygon([pya.Point(round(x - radius), round(y)), pya.Point(round(x), round(y + radius)),
+                                    pya.Point(round(x + radius), round(y)), pya.Point(round(x), round(y - radius))]),
+                       2 * rule)
+
+
+def trunk_region(x, y, size):
+    return ring_region(pya.Polygon(marker_box(x, y, 0.75 * size)), 3 * rule)
+
+
+def spare_region(x, y, size):
+    return ring_region(pya.Polygon.ellipse(marker_box(x, y, 0.5 * size), 32), 2 * rule)
+
+
+markers = {"gate": gate_region, "trunk": trunk_region, "spare": spare_region}
 
 
 def insert_text(shapes, string, x, y, size, turned=False, centred=False):
@@ -156,7 +185,7 @@ class Picture:
             elif style == "frame":
                 swatches[(colour, style)].insert(frame_region(box, rule))
             else:
-                swatches[(colour, style)].insert(marker_region(box.center().x, box.center().y, side * 0.6, 2 * rule))
+                swatches[(colour, style)].insert(markers[style](box.center().x, box.center().y, side))
             insert_text(names, label, x + 1.6 * text_size, y, text_size)
             y -= line_pitch
 
@@ -345,8 +374,9 @@ draw_macros(picture, [ink] * len(macro_names), rule)
 picture.save(placement)
 
 # Clock gating: flip-flops by their gating over the other cells in grey,
-# SRAMs framed likewise and a ring on every gate. The smaller group of
-# flip-flops is drawn last, so that the larger one does not hide it.
+# SRAMs framed likewise, and a ring on every spare flip-flop and gate. The
+# smaller group of flip-flops is drawn last, so that the larger one does not
+# hide it.
 picture = Picture(gating_legend)
 picture.layer(core_colour).insert(core)
 picture.layer(core_edge).insert(frame_region(core, rule))
@@ -356,9 +386,20 @@ for gating_class, colour in sorted(groups, key=lambda group: -numpy.count_nonzer
     insert_boxes(picture.layer(colour), cell_boxes[cell_gating == gating_class])
 draw_macros(picture, [gated_colour if gating == GATED else ungated_colour for gating in macro_gating.tolist()],
             2 * rule)
-markers = picture.layer(ink)
-for left, bottom, right, top in cell_boxes[cell_gating == GATE].tolist():
-    markers.insert(marker_region((left + right) / 2, (bottom + top) / 2, 0.6 * text_size, 2 * rule))
+
+# A spare's ring lies on a white ring of its own, since most gated spares sit
+# among flip-flops of their own colour
+halos = picture.layer(white)
+for gating_class, colour in groups:
+    rings = picture.layer(colour)
+    for left, bottom, right, top in cell_boxes[cell_spare & (cell_gating == gating_class)].tolist():
+        x, y = (left + right) / 2, (bottom + top) / 2
+        halos.insert(spare_region(x, y, text_size).sized(rule))
+        rings.insert(spare_region(x, y, text_size))
+rings = picture.layer(ink)
+for gating_class, style in ((GATE, "gate"), (TRUNK, "trunk")):
+    for left, bottom, right, top in cell_boxes[cell_gating == gating_class].tolist():
+        rings.insert(markers[style]((left + right) / 2, (bottom + top) / 2, text_size))
 picture.save(gating)
 
 # No routed picture before routing

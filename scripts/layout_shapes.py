@@ -72,8 +72,10 @@ def named_unit(name):
 # Cells and macros
 # Fill, decap, tap and edge cells are left out of the picture and of the
 # votes. A cell without a unit's name that drives a clock net, or sits on
-# clock nets alone, is part of a clock tree.
+# clock nets alone, is part of a clock tree. A spare flip-flop is any
+# flip-flop of a spare cluster (spare_c<N>_...).
 left_out = {"CORE_SPACER", "CORE_WELLTAP"}
+spare_pattern = re.compile(r"spare_c\d+_")
 CLOCK_TREE = -1
 members = []
 macros = []
@@ -81,6 +83,7 @@ cell_boxes = []
 cell_units = []
 clocked = []
 gates = []
+spares = []
 bank_slices = collections.Counter()
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -108,8 +111,10 @@ for inst in block.getInsts():
     else:
         if master.getName().startswith(("DFF", "SDF")):
             clocked.append((True, len(cell_boxes), inst, "CLK"))
+            if spare_pattern.match(name):
+                spares.append((len(cell_boxes), name))
         elif master.getName().startswith("ICG"):
-            gates.append((len(cell_boxes), name))
+            gates.append((len(cell_boxes), inst))
         if unit is None and (drives_clock or (on_clock and not nets)):
             unit = CLOCK_TREE
         cell_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
@@ -194,10 +199,11 @@ if problems:
     fail("; ".join(problems))
 
 # Clock gating
-# Each flip-flop and SRAM is traced from its clock pin back through the
-# buffers and inverters of the tree, up to a gate's GCLK or a clock port.
-# Any other cell on the way stops the pictures, because its sinks could be
-# counted on the wrong side.
+# Each flip-flop, SRAM and clock gate is traced from its clock pin back
+# through the buffers and inverters of the tree, up to a gate's GCLK or a
+# clock port. Any other cell on the way stops the pictures, because its sinks
+# could be counted on the wrong side. A gate with another gate below it is a
+# trunk gate.
 clock_ports = ("core_clk", "axi_clk")
 tree_cells = ("BUF", "INV", "CKINV")
 net_origins = {}
@@ -234,10 +240,11 @@ def clock_origin(net, sink):
     return origin
 
 
-OTHER, GATED, UNGATED, GATE = 0, 1, 2, 3
+OTHER, GATED, UNGATED, GATE, TRUNK = 0, 1, 2, 3, 4
 cell_gating = [OTHER] * len(cell_boxes)
 macro_gating = [OTHER] * len(macros)
 sinks = collections.Counter()
+sink_origins = {}
 for is_cell, index, inst, pin in clocked:
     iterm = inst.findITerm(pin)
     if iterm is None or iterm.getNet() is None:
@@ -245,24 +252,61 @@ for is_cell, index, inst, pin in clocked:
     gated, origin = clock_origin(iterm.getNet(), inst.getName())
     if is_cell:
         cell_gating[index] = GATED if gated else UNGATED
+        sink_origins[index] = origin
     else:
         macro_gating[index] = GATED if gated else UNGATED
     sinks[(origin, is_cell)] += 1
-for index, name in gates:
-    cell_gating[index] = GATE
 
-# Gate table
 if not gates:
     fail("the database has no clock gate (ICG)")
-idle = [name for index, name in gates if sinks[(name, True)] + sinks[(name, False)] == 0]
+gate_parents = {}
+for index, inst in gates:
+    iterm = inst.findITerm("CLK")
+    if iterm is None or iterm.getNet() is None:
+        fail(f"clock gate {inst.getName()} has no clock net on pin CLK")
+    gate_parents[inst.getName()] = clock_origin(iterm.getNet(), inst.getName())[1]
+below = collections.Counter(gate_parents.values())
+for index, inst in gates:
+    cell_gating[index] = TRUNK if below[inst.getName()] else GATE
+
+# Gate table
+idle = [name for name in gate_parents if sinks[(name, True)] + sinks[(name, False)] + below[name] == 0]
 if idle:
-    fail(f"{len(idle)} of {len(gates)} clock gates drive no flip-flop or SRAM: {' '.join(idle[:5])}")
-print(f"{'clock':40s} {'flip-flops':>10s} {'SRAMs':>6s}")
-for name in list(clock_ports) + sorted(name for index, name in gates):
-    label = name.replace("\\", "")
-    print(f"{label:40s} {sinks[(name, True)]:10d} {sinks[(name, False)]:6d}")
-print(f"{cell_gating.count(GATED)} flip-flops and {macro_gating.count(GATED)} SRAMs behind {len(gates)} clock gates, "
-      f"{cell_gating.count(UNGATED)} flip-flops and {macro_gating.count(UNGATED)} SRAMs ungated")
+    fail(f"{len(idle)} of {len(gates)} clock gates drive no flip-flop or SRAM, nor another gate: "
+         f"{' '.join(sorted(idle)[:5])}")
+trunks = sorted(name for name in gate_parents if below[name])
+
+
+def clock_rows(parent, depth):
+    # Each clock with the gates below it, indented by level
+    for name in sorted(name for name, origin in gate_parents.items() if origin == parent):
+        yield name, depth
+        yield from clock_rows(name, depth + 1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+print(f"{'clock':44s} {'flip-flops':>10s} {'SRAMs':>6s} {'gates':>6s}")
+for port in clock_ports:
+    for name, depth in [(port, 0)] + list(clock_rows(port, 1)):
+        label = "  " * depth + plain(name)
+        print(f"{label:44s} {sinks[(name, True)]:10d} {sinks[(name, False)]:6d} {below[name]:6d}")
+print(f"{cell_gating.count(GATED)} flip-flops and {macro_gating.count(GATED)} SRAMs behind {len(gates)} clock gates "
+      f"({len(trunks)} trunk), {cell_gating.count(UNGATED)} flip-flops and {macro_gating.count(UNGATED)} SRAMs ungated")
+if trunks:
+    print(f"Trunk gates: {' '.join(plain(name) for name in trunks)}")
+
+# Spare flip-flops by branch, the clock ports' own first
+spare_origins = collections.Counter(sink_origins[index] for index, name in spares)
+spare_ungated = sum(spare_origins[port] for port in clock_ports)
+spare_gates = sorted(origin for origin in spare_origins if origin not in clock_ports)
+print(f"{len(spares)} spare flip-flops, {spare_ungated} ungated and {len(spares) - spare_ungated} behind "
+      f"{len(spare_gates)} gates")
+for origin in [port for port in clock_ports if spare_origins[port]] + spare_gates:
+    label = f"{origin} (ungated)" if origin in clock_ports else plain(origin)
+    print(f"  {label:42s} {spare_origins[origin]:4d}")
 
 # Signal wires, M2 to M7
 signal_layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -324,6 +368,7 @@ numpy.savez_compressed(
     cell_boxes=box_array(cell_boxes),
     cell_units=numpy.array(cell_units, dtype=numpy.int16),
     cell_gating=numpy.array(cell_gating, dtype=numpy.int8),
+    cell_spare=numpy.isin(numpy.arange(len(cell_boxes)), [index for index, name in spares]),
     macro_names=numpy.array([name.replace("\\", "") for name, box, unit in macros]),
     macro_boxes=box_array([(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for name, box, unit in macros]),
     macro_gating=numpy.array(macro_gating, dtype=numpy.int8),

@@ -186,13 +186,21 @@ Closed, at the commits after 42b4f6d:
 
 Open:
 
-- No layout of release 1.3 has been signed off, so none of its targets has
-  a figure yet: the wait and idle at one twentieth of active, the energy
-  goals, the trunk enable's timing at 868.05 ps, the clock slew margin of
-  55 ps, the spread and skew, the hold across the branches, and revision
-  3's mask set on the new base. A development build of 0ef16f0 to ad252c7
-  was started on the build host (run r27); its record is
-  `runs/r27_two_level_development.rst`.
+- No layout of release 1.3 has been signed off. Development run r27
+  (`make signoff` of 1f96d9b, `runs/r27_two_level_development.rst`)
+  reached the finish with 0 route violations. Its first start showed the
+  trunk enable 99 ps short at 868.05 ps as a plain OR, which 1f96d9b
+  mends with a registered OR and the terms from outside the trunk.
+  Revision 1's sign-off then passed every check that ended, the goals
+  (energy at most release 1.2's) among them, except slack: hold at FF
+  misses by up to 7.2 ps on paths from `core_clk` into the register
+  file's hold branch (for example `u_peak.candidate[114]` to
+  `u_regs.candidate[114]`) and at one input port. The closure read +4.3 ps
+  of setup at 868.05 ps, under the 5 ps reserve.
+- Not measured yet on a layout of release 1.3: the wait and idle at one
+  twentieth of active, the clock slew margin of 55 ps, spread and skew,
+  the hold report across the branches, the gate test on the final
+  netlists, revisions 2 and 3 and revision 3's mask set on the new base.
 - Revision 3's `[frozen]` exceptions in `signoff/nsss_r3.toml` name
   instances of release 1.2's netlist and need the names of the new one.
 
