@@ -7,8 +7,8 @@ release run. ``make signoff NUM_THREADS=10`` ran on a clean clone of
 ad252c7, was stopped after the tree stage, whose trunk enable is described
 below. The session ended during the sign-offs, so only the stages through
 the finish and the first revision's sign-off checks that had ended are
-recorded here. No ECO round, revision 3, own check of the final layout or
-hand-off was seen to end.
+recorded here, with the ECO rounds. Revision 3, the own checks of the
+final layouts and the hand-off were not seen to end.
 
 Trunk enable at the tree stage
 ------------------------------
@@ -117,10 +117,26 @@ branch's new arrival. These are the next work: balance the ``axi_clk``
 branches against ``core_clk`` at the crossing registers, and give the
 closure's hold repair a margin at FF on the inter-clock paths.
 
+ECO rounds
+----------
+
+Both rounds ended before the stop. Each read 16 hold endpoints still
+failing at FF on its own extraction, and round 1's hold repair stopped
+with ``RSZ-0064`` (unable to repair all hold checks within margin) after 2
+hold buffers and one cell back to LVT::
+
+   Timing of eco1.odb, at 868.05 ps
+     slow: setup WNS 6.4 ps, TNS 0.0 ps, hold WNS 11.6 ps
+     fast: setup WNS 133.9 ps, TNS 0.0 ps, hold WNS -7.2 ps
+     failing endpoints: 0 setup, 16 hold
+
+Round 2 read the same. Why the repair leaves these paths was not looked
+into.
+
 Not run or not seen
 -------------------
 
-The faults and record checks of revision 1, the ECO rounds, revision 3,
+The faults and record checks of revision 1, revision 3,
 the sign-offs of revisions 2 and 3, and every own check of the final
 layouts (wait power with its split, the gate test on the netlists, the
 branch hold report, the clock report, figures, scan shift, four-state
