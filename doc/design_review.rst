@@ -280,7 +280,9 @@ compares.
        domain is in reset, so the handler's read stalls its bus for 1 ms.
      - moderate
      - The abort term is held low while a core reset holds the register
-       file, and rises in the first cycle in which it takes transfers.
+       file, and rises on the first edge at which ``s_axil_arready`` can
+       rise again, so a waiting read is taken on the next edge (interface
+       description, "Interrupt on an aborted run").
      - ``resets`` of revision 3's bench: a 3,000-cycle core reset, ``irq``
        low throughout, a waiting read of ``STATUS`` taken in the cycle in
        which ``irq`` rises, and a read issued at the rise answered as fast
@@ -496,3 +498,54 @@ reset; the enable of a gate near the root keeps about 250 ps at 868.05 ps;
 the enable's hold, since the leaf launches later than the gate's edge; and
 the one-twentieth target of about 2.19 mW at 1105.92 MHz, which asks the
 tree above the gates to fall from 1.86 to about 1.2 mW.
+
+Defects found after release 1.2
+-------------------------------
+
+These defects were found after the layout of release 1.2 by checking the
+register file against the interface description and AXI4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A write or read whose valid falls before it is taken leaves a ready
+       pulse behind, and a later request meets it. A W transfer that met it
+       alone was lost, and the write channel hung until ``axi_rst_n``. A
+       read was answered for the address of the edge before its transfer
+       (SLVERR for 0x94, or the value of ``THRESHOLD``).
+     - serious
+     - A write channel that transferred alone is held, the other channel's
+       ready pulses alone, and the write is taken when the second channel
+       transfers. A read returns the register at the address that
+       transferred with it (interface description, "Handshakes of the
+       register file").
+     - The directed port test (``make port-test``, ``tb/nsss_port_tb.sv``):
+       a write withdrawn on an idle port, a write and a read withdrawn
+       behind a response, and a random master that withdraws requests
+   * - D2
+     - A W1C of ``DONE`` taken on the edge at which the hardware set
+       ``DONE`` cleared it, and ``irq`` fell one cycle later. ``ABORTED``
+       behaved the same way. A controller that clears ``DONE`` just as a
+       run completes then waits forever.
+     - serious
+     - A W1C takes effect on the edge after the one that takes it, and a
+       hardware set on either edge keeps the bit.
+     - The port test's W1C sweeps over the edge that sets ``DONE`` and
+       ``ABORTED``
+   * - D3
+     - A core reset of one or two ``core_clk`` cycles during the peak search
+       fired the control's hold-gate assertion. The control leaves reset a
+       cycle before the peak unit, whose stale read request reached the
+       read port. The simulation stops on legal input, while the ports are
+       right.
+     - moderate
+     - The control ignores the back end's read request and registered flags
+       while the datapath reset is high.
+     - The port test's short-reset runs at 3 and 5 lanes, revisions 1 and 3

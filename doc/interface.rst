@@ -53,7 +53,8 @@ the logic behind it is in reset:
 While the axi domain is in reset, ``s_axil_bvalid``, ``s_axil_rvalid``,
 ``m_axis_tvalid`` and ``irq`` are low. A response that is already pending when
 only the core domain enters reset is still given. A write or read whose valid
-falls before it is taken, as a master's does when it is reset, is not taken.
+falls before it is taken, as a master's does when it is reset, is not taken
+and leaves nothing behind.
 
 Either reset ends a run that is in progress, in both domains:
 
@@ -69,7 +70,8 @@ Either reset ends a run that is in progress, in both domains:
   file, the run ends as aborted, with no packet.
 * ``axi_rst_n`` alone: the register file returns to its reset values, the
   candidate stream and the interrupt are cleared, and the core domain ends the
-  run as if it had been reset itself (its memories keep their contents). The
+  run as if it had been reset itself (its memories keep their contents).
+  ``STATUS`` reads 0 after it, so the run is not reported as aborted. The
   core domain accepts a new start as soon as the register file leaves reset.
 
 The energy memories are not cleared by any reset. The first occurrence of a
@@ -254,7 +256,8 @@ samples of symbols 3 to 13 and ignores the rest.
 The input follows these rules while a run is accepting subframes:
 
 * A sample with ``tuser`` high starts a subframe at sample 0. Samples before
-  the first ``tuser`` are taken and discarded.
+  the first ``tuser``, and between the last sample of a subframe and the next
+  ``tuser``, are taken and discarded.
 * A sample with ``tuser`` high inside a subframe drops the subframe and
   starts a new one at that sample.
 * A subframe whose ``tlast`` comes before sample 1919, or whose sample 1919
@@ -338,12 +341,14 @@ bytes that a write changes.
      - ``DROPPED``
      - RO
      - 0
-     - bits 15:0, subframes dropped in the last run, saturating
+     - bits 15:0, subframes dropped in the current or last run, cleared at
+       the start, saturating
    * - 0x34
      - ``PROGRESS``
      - RO
      - 0
-     - bits 6:0, occurrences completed in the current or last run
+     - bits 6:0, occurrences completed in the current or last run, cleared
+       at the start
    * - 0x38
      - ``OCCURRENCE_CYCLES``
      - RO
@@ -369,18 +374,22 @@ While ``STATUS.BUSY`` is 1, writes to ``OCCURRENCES``, ``THRESHOLD``,
 with SLVERR and change nothing, because the core reads them during the run. A
 write of 0 or of more than 64 to ``OCCURRENCES``, or of more than 2,015 to
 ``ENERGY_ADDR``, is answered with SLVERR and changes nothing. These rules
-look at the value after ``wstrb`` is applied.
+look at the whole 32-bit value after ``wstrb`` is applied (0x105 is more than
+64).
 
 A run starts when ``START`` is written as 1 while ``BUSY`` is 0. ``BUSY`` is
 read as 1 from the next read until the run ends, and ``DONE`` and
-``ABORTED`` are cleared. A write of ``START`` while ``BUSY`` is 1 is answered with OKAY and
-has no effect. At the end of the run the candidates are written to
-``CANDIDATE0`` to ``3``, ``BUSY`` falls and ``DONE`` rises in the same cycle,
-and the packet is offered on the candidate stream. ``irq`` is
-``DONE`` and ``IRQ_ENABLE``, registered.
+``ABORTED`` are cleared. A write of ``START`` while ``BUSY`` is 1 is answered
+with OKAY and has no effect. A read or a write that is taken on the edge that
+ends a run already finds ``BUSY`` at 0. A ``START`` taken there begins the
+next run at once and clears the ``DONE`` just set. At the end of the run the
+candidates are written to ``CANDIDATE0`` to ``3``, ``BUSY`` falls and
+``DONE`` rises in the same cycle, and the packet is offered on the candidate
+stream.
 
-Writing 1 to ``DONE`` or ``ABORTED`` clears it. Where the hardware sets a
-status bit in the same cycle as a write clears it, the bit is set.
+Writing 1 to ``DONE`` or ``ABORTED`` clears it. Where the hardware sets the
+bit on the edge that takes such a write, or on the next edge, the bit stays
+set (and ``irq``, if enabled, stays high).
 
 Writing ``ENERGY_ADDR`` while idle clears ``ENERGY_READY``, reads the energy
 word back from the banks, and sets ``ENERGY_READY`` once ``ENERGY_LO`` and
@@ -400,16 +409,29 @@ first cannot see.
 Handshakes of the register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write is taken once both its address and its data have arrived, and
-``s_axil_awready`` and ``s_axil_wready`` are high together for one cycle. The
-block takes one write at a time. The next write is not taken until the
-response of the previous one has been accepted on the B channel. Reads work
-the same way on the AR and R channels, independently of writes. Responses
-come at the earliest three ``axi_clk`` cycles after the request is taken.
+Once both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen,
+``s_axil_awready`` and ``s_axil_wready`` are high together for one cycle, and
+the write is taken on the edge that ends it. The block takes one write at a
+time. The next write is not taken until the response of the previous one has
+been accepted on the B channel. Reads work the same way on the AR and R
+channels, independently of writes. A response can be taken at the earliest on
+the third ``axi_clk`` edge after the edge that takes its request.
 
-A read and a write may be taken in the same cycle. The read then returns the
-register's contents from before the write. A read of ``STATUS`` that is taken
-in the same cycle as the hardware sets a bit returns the bit as it was before.
+Where a master drops its valids before they are taken, the readies raised
+for them can meet one channel of the next write alone (its W before its AW,
+for example). The block then holds what that channel transferred, raises
+only the other channel's ready once that valid is seen, and takes the write
+on the edge at which the second channel transfers, with the address and data
+that transferred.
+
+A write takes effect on the edge after the edge that takes it. A read returns
+the register at the address that transferred with it, as the registers stand
+after the edge that takes the read. A hardware update on that edge is
+therefore seen (a read of ``STATUS`` that is taken on the edge at which the
+hardware sets a bit returns the bit set). A read and a write may be taken in
+the same cycle. The read then returns the register's contents from before the
+write. A read that is taken on any later edge than the write returns the
+written contents.
 
 Candidate stream and interrupt
 ------------------------------
@@ -454,8 +476,10 @@ The frame position is the value of ``(n_f / 2) mod 4`` of occurrence 0, where
 ``n_f`` is the radio frame number (TS 36.211, section 10.2.7.2). Each later
 occurrence is taken to be two frames after the one before it.
 
-``irq`` is high while ``STATUS.DONE`` and ``CONTROL.IRQ_ENABLE`` are both 1,
-one ``axi_clk`` cycle after they are.
+``irq`` is high while ``STATUS.DONE`` and ``CONTROL.IRQ_ENABLE`` are both 1.
+It follows a hardware set of ``DONE`` one ``axi_clk`` cycle later, and a write
+to ``CONTROL`` or ``STATUS`` two cycles after the write is taken, before its
+response.
 
 Interrupt on an aborted run (revision 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,13 +497,14 @@ domain's reset. ``irq`` is then registered from
 where the core domain counts as out of reset in every cycle in which a core
 reset does not hold the AW, W and AR channels. The abort term therefore stays
 low for as long as a core reset keeps the register file from taking
-transfers, however long that is, and rises in the first cycle in which
-``s_axil_arready`` can rise again. A read of ``STATUS`` that the handler
-issues when ``irq`` rises is taken and answered like any other. Writing 1 to
-``STATUS.ABORTED`` clears the bit, and ``irq`` falls one cycle later unless
-the ``DONE`` term holds it. A start that is taken just before the core domain
-enters reset ends as aborted (see "Clocks and resets"), so it raises the
-abort term too.
+transfers, however long that is. ``irq`` then rises on the first edge at
+which ``s_axil_arready`` can rise again, so a read that is already waiting is
+taken on the next edge. A read of ``STATUS`` that the handler issues when
+``irq`` rises is taken and answered like any other. Writing 1 to
+``STATUS.ABORTED`` clears the bit, and ``irq`` falls two cycles after the
+write is taken unless the ``DONE`` term holds it. A start that is taken just
+before the core domain enters reset ends as aborted (see "Clocks and
+resets"), so it raises the abort term too.
 
 With ``ABORT_IRQ_ENABLE`` at 0 every port behaves exactly as in revision 2.
 

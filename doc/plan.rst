@@ -354,6 +354,13 @@ flip-flop still sees the reset. The minimum reset length of 8 cycles covers
 the four stages, the wait for an ``axi_clk`` edge, and the level that the
 other domain must see to end the run.
 
+The back end (broadcast, lanes, energy unit, bank slices and peak search) is
+reset from a register in the control, the datapath reset (``datapath_rst``),
+which follows the core reset one cycle late and is also raised by an AXI
+reset. The back end therefore leaves a reset one ``core_clk`` cycle after the
+control, and the control ignores the back end's flags and the peak unit's
+read request until then.
+
 .. list-table::
    :header-rows: 1
 
@@ -569,7 +576,10 @@ the control's is open during an AXI reset.
      - 104
 
 Counts are from the synthesized netlist of release 1.3 (11,710 flip-flops).
-The flip-flops that stay on the clock ports are these:
+The ``u_regs`` row below is from a synthesis of the register file alone with
+the repaired AXI4-Lite port (design review, section "Defects found after
+release 1.2"), which adds six. The flip-flops that stay on the clock ports
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +605,11 @@ The flip-flops that stay on the clock ports are these:
      - the timer counts through the wait (``OCCURRENCE_INTERVAL``); the
        back-end reset opens the datapath gates; the registered inputs are
        terms of the hold gate's enable
-   * - ``u_regs``: pin registers, readies, response and read data, the
+   * - ``u_regs``: pin registers, readies and their copies of the last
+       cycle, a held flag for each write channel, response and read data,
+       flags of a ``DONE`` or ``ABORTED`` set on the last edge, the
        candidate stream, ``irq``
-     - 132
+     - 138
      - the first transfer after a quiet stretch is taken as before, and
        every response and port register answers in the cycle that the
        interface gives

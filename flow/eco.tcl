@@ -468,6 +468,75 @@ if {[sta::worst_slack -min] < $hold_target} {
     -verbose
 }
 
+# Hold misses that the repair leaves
+# In run r27 both kinds of round ended with RSZ-0064 and 16 endpoints at
+# -7.2 ps at FF, on paths from core_clk into the register file's gated
+# copies (u_peak.candidate to u_regs.candidate) and from an input port.
+# Each path left gets a delay cell right after its launch, on the one branch
+# of the launch net that the path takes, so that only that launch's paths
+# are slowed, where their setup slack leaves room.
+proc delay_launch_branches {target round_tag} {
+  global hold_cells dont_use_cells
+  set cell HB1xp67_ASAP7_75t_L
+  set setup_room 30.0
+  set inserted 0
+  unset_dont_use $hold_cells
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $target \
+      -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set branches {}
+    foreach end $ends {
+      set path_pins [[$end path] pins]
+      set load ""
+      set launch ""
+      foreach pin $path_pins {
+        set port [$pin is_top_level_port]
+        if {$port || [get_property $pin direction] eq "output" &&
+            [regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
+          set launch $pin
+          break
+        }
+        set load $pin
+      }
+      if {$launch eq "" || $load eq ""} {
+        puts "hold branch: no launch found for [get_full_name [$end pin]]"
+        continue
+      }
+      dict set branches [get_full_name $load] [list $launch $load [$end slack]]
+    }
+    set placed 0
+    dict for {name branch} $branches {
+      lassign $branch launch load slack
+      set setup 1e30
+      foreach path [find_timing_paths -through $load -path_delay max -group_path_count 1] {
+        set setup [expr {min($setup, [$path slack] * 1e12)}]
+      }
+      if {$setup < $setup_room} {
+        puts [format "hold branch: left %s, %.1f ps of hold, setup %.1f ps" $name [expr {$slack * 1e12}] $setup]
+        continue
+      }
+      set net [get_nets -of_objects $launch]
+      incr inserted
+      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $load] \
+        -buffer_name ${round_tag}_hold_branch_$inserted -net_name ${round_tag}_hold_branch_${inserted}_net
+      incr placed
+      puts [format "hold branch: pass %d, %s from %s, %.1f ps of hold, setup %.1f ps" \
+        $pass $name [get_full_name $launch] [expr {$slack * 1e12}] $setup]
+    }
+    if {!$placed} break
+  }
+  set_dont_use $dont_use_cells
+  puts "Hold branches: $inserted delay cells"
+}
+
+# A stop here leaves the misses to sign-off rather than losing the round
+if {[catch {delay_launch_branches $hold_target $tag} message]} {
+  set_dont_use $dont_use_cells
+  puts "hold branches: stopped: $message"
+}
+report_round "After the hold branches"
+
 # Changed instances
 # A Vt swap keeps the footprint and pins, so the cell stays put.
 set changes {}

@@ -101,7 +101,8 @@ module nsss_control #(
     datapath_rst <= rst | axi_in_reset;
   end
 
-  // Registered inputs from far units
+  // Registered inputs from far units. The lanes and banks leave reset a cycle
+  // after the control, so their outputs are ignored until then.
   logic occ_ready_q;
   logic shadow_loaded_q;
   logic occ_written_q;
@@ -109,10 +110,13 @@ module nsss_control #(
   always_ff @(posedge clk) begin
     if (rst) begin
       occ_ready_q <= 1'b0;
+    end else begin
+      occ_ready_q <= occ_ready;
+    end
+    if (rst || datapath_rst) begin
       shadow_loaded_q <= 1'b0;
       occ_written_q <= 1'b0;
     end else begin
-      occ_ready_q <= occ_ready;
       shadow_loaded_q <= shadow_loaded;
       occ_written_q <= |occ_written;
     end
@@ -586,7 +590,9 @@ module nsss_control #(
   logic [2:0][2:0] read_bank_pipe_next;
   logic [63:0] rb_data_next;
 
-  assign request_en = peak_rd_en | readback_rd_en;
+  // The peak unit leaves reset a cycle after the control, and a scan that a
+  // short reset cut off still requests in that cycle
+  assign request_en = (peak_rd_en & ~datapath_rst) | readback_rd_en;
   assign request_word = peak_rd_en ? peak_rd_word : rb_word;
   assign bank_rd_row = request_word[7:0];
 

@@ -1,12 +1,13 @@
 // AXI4-Lite register file, candidate stream and interrupt in the axi_clk domain.
 // Every AXI input but the three ready inputs is registered at its pin, so a request
-// is seen one cycle late and answered with a one-cycle ready pulse. The registered
-// valid then tells in the next cycle whether the pulse really met a valid, and only
-// then does the transfer take effect. Responses come three cycles after the handshake.
-// Runs, results and energy readback are exchanged with nsss_control through
-// four-phase level handshakes. The port side stays on the free clock; the registers
-// that hold between accesses sit behind a hold gate, and a trunk gate above it and the
-// field gates stops the whole gated tree between accesses.
+// is seen one cycle late and answered with a one-cycle ready pulse per channel. The
+// registered valid then tells in the next cycle whether the pulse met a valid, and a
+// channel that transferred holds its pin register until the write is taken. A request
+// acts on the registers as they stand after its handshake edge, and its response
+// comes three cycles after it. Runs, results and energy readback are exchanged with
+// nsss_control through four-phase level handshakes. The port side stays on the free
+// clock; the registers that hold between accesses sit behind a hold gate, and a trunk
+// gate above it and the field gates stops the whole gated tree between accesses.
 module nsss_regs (
   input  logic             clk,
   input  logic             rst,
@@ -80,7 +81,8 @@ module nsss_regs (
   localparam logic [5:0] ADDR_CANDIDATE0 = 6'd16;
   localparam logic [5:0] ADDR_CANDIDATE3 = 6'd19;
 
-  // Pin registers, byte offsets ignored
+  // Pin registers, byte offsets ignored. The write channels' registers hold a
+  // transferred address or data word until the write is taken.
   logic        aw_valid;
   logic [5:0]  aw_word;
   logic        w_valid;
@@ -88,14 +90,19 @@ module nsss_regs (
   logic [3:0]  w_strb;
   logic        ar_valid;
   logic [5:0]  ar_word;
+  logic        aw_held_next;
+  logic        w_held_next;
   logic        unused_offsets;
 
   assign unused_offsets = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 
   always_ff @(posedge clk) begin
-    aw_word <= s_axil_awaddr[7:2];
-    w_data <= s_axil_wdata;
-    w_strb <= s_axil_wstrb;
+    if (!aw_held_next)
+      aw_word <= s_axil_awaddr[7:2];
+    if (!w_held_next) begin
+      w_data <= s_axil_wdata;
+      w_strb <= s_axil_wstrb;
+    end
     ar_word <= s_axil_araddr[7:2];
     if (rst) begin
       aw_valid <= 1'b0;
@@ -142,24 +149,47 @@ module nsss_regs (
 
   assign core_resetting = core_hold | core_in_reset;
 
-  // Write channel. The ready pulse is followed by one cycle in which the registered
-  // valids show whether the master still drove them at the handshake edge, as a
-  // master that is reset does not. The write takes effect in that cycle.
-  logic write_ready;
-  logic write_ready_last;
+  // Write channels. The two readies pulse together once both valids are seen,
+  // and each pulse is followed by one cycle in which the registered valid shows
+  // whether the master still drove it at the handshake edge, as a master that is
+  // reset does not. A pulse can then meet one channel of the next write alone.
+  // That channel is held, the other one's ready pulses alone when its valid is
+  // seen, and the write is taken in the cycle that sees the second arrive.
+  logic aw_ready;
+  logic aw_ready_last;
+  logic aw_arrived;
+  logic aw_held;
+  logic w_ready;
+  logic w_ready_last;
+  logic w_arrived;
+  logic w_held;
   logic write_pending;
   logic write_taken;
 
-  assign write_taken = write_ready_last & aw_valid & w_valid;
+  assign aw_arrived = aw_ready_last & aw_valid;
+  assign w_arrived = w_ready_last & w_valid;
+  assign write_taken = (aw_held | aw_arrived) & (w_held | w_arrived);
+  assign aw_held_next = (aw_held | aw_arrived) & ~write_taken;
+  assign w_held_next = (w_held | w_arrived) & ~write_taken;
 
   // The stale valids of the deciding cycle must not raise a second ready
   always_ff @(posedge clk) begin
     if (rst_early) begin
-      write_ready <= 1'b0;
-      write_ready_last <= 1'b0;
+      aw_ready <= 1'b0;
+      aw_ready_last <= 1'b0;
+      aw_held <= 1'b0;
+      w_ready <= 1'b0;
+      w_ready_last <= 1'b0;
+      w_held <= 1'b0;
     end else begin
-      write_ready <= aw_valid & w_valid & ~write_pending & ~write_ready & ~write_ready_last & ~core_hold;
-      write_ready_last <= write_ready;
+      aw_ready <= aw_valid & (w_valid | w_held) & ~aw_held & ~aw_ready & ~aw_ready_last & ~write_pending &
+                  ~core_hold;
+      aw_ready_last <= aw_ready;
+      aw_held <= aw_held_next;
+      w_ready <= w_valid & (aw_valid | aw_held) & ~w_held & ~w_ready & ~w_ready_last & ~write_pending &
+                 ~core_hold;
+      w_ready_last <= w_ready;
+      w_held <= w_held_next;
     end
   end
 
@@ -400,7 +430,26 @@ module nsss_regs (
       candidate_next = candidates;
   end
 
-  // Status bits; a hardware set wins over a W1C in the same cycle
+  // A W1C takes effect on the edge after its handshake, so a bit that the
+  // hardware set on the handshake edge itself is kept, as is one set on the
+  // edge of the effect.
+  logic aborted_set;
+  logic done_set_last;
+  logic aborted_set_last;
+
+  assign aborted_set = core_resetting & (busy | start_fire);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_set_last <= 1'b0;
+      aborted_set_last <= 1'b0;
+    end else begin
+      done_set_last <= done_effect;
+      aborted_set_last <= aborted_set;
+    end
+  end
+
+  // Status bits
   always_comb begin
     busy_next = busy;
     done_next = done;
@@ -419,13 +468,13 @@ module nsss_regs (
 
       if (done_effect)
         done_next = 1'b1;
-      else if (start_fire || clear_done)
+      else if (start_fire || (clear_done && !done_set_last))
         done_next = 1'b0;
 
       // A start that races with the core entering reset is reported as aborted
-      if (core_resetting && (busy || start_fire))
+      if (aborted_set)
         aborted_next = 1'b1;
-      else if (start_fire || clear_aborted)
+      else if (start_fire || (clear_aborted && !aborted_set_last))
         aborted_next = 1'b0;
     end
   end
@@ -591,9 +640,9 @@ module nsss_regs (
     .gclk    (trunk_clk)
   );
 
-  // Read channel, same scheme as the write channel. A write takes effect in the
-  // cycle after its handshake, so no read is taken in that cycle, to keep a read
-  // that follows a write from returning the old contents.
+  // Read channel, same scheme as a write channel. The read data is sampled in
+  // the deciding cycle, when the pin register holds the address of the edge
+  // that took the read.
   logic read_ready;
   logic read_ready_last;
   logic read_pending;
@@ -610,7 +659,7 @@ module nsss_regs (
       read_ready <= 1'b0;
       read_ready_last <= 1'b0;
     end else begin
-      read_ready <= ar_valid & ~read_pending & ~read_ready & ~read_ready_last & ~write_ready & ~core_hold;
+      read_ready <= ar_valid & ~read_pending & ~read_ready & ~read_ready_last & ~core_hold;
       read_ready_last <= read_ready;
     end
   end
@@ -643,9 +692,10 @@ module nsss_regs (
     endcase
   end
 
-  // Sampled at the handshake edge, before any write or status update of that edge
+  // A write taken on the same edge takes effect one edge later, so the read
+  // returns the contents from before it
   always_ff @(posedge clk) begin
-    if (read_ready) begin
+    if (read_taken) begin
       s_axil_rdata <= read_value;
       s_axil_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
     end
@@ -669,8 +719,8 @@ module nsss_regs (
     end
   end
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
+  assign s_axil_awready = aw_ready;
+  assign s_axil_wready = w_ready;
   assign s_axil_arready = read_ready;
 
   // Candidate packet
