@@ -270,12 +270,13 @@ ci-polarity: $(BUILD_DIR)/3_1_gplace.odb
 	$(MAKE) --no-print-directory clock-polarity clock-polarity-selftest POLARITY_ODB=$(BUILD_DIR)/3_1_gplace.odb
 
 ci: model-check ci-function ci-r3 ci-flow ci-selftest spares-selftest ci-polarity power-sources power-sources-selftest ci-early \
-  gate-test gate-test-r3 gate-test-selftest
+  gate-test gate-test-r3 gate-test-selftest port-test port-test-r3
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include tests/bench.mk
+include tests/port.mk
 include flow/metal.mk
 include flow/wait_power.mk
 include flow/gate_test.mk

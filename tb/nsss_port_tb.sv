@@ -1,0 +1,1302 @@
+// Directed test of the register port handshakes, W1C against a hardware set, and short core resets
+`timescale 1ns/1ps
+
+module nsss_port_tb;
+
+  // register map
+  localparam logic [7:0] CONTROL       = 8'h00;
+  localparam logic [7:0] STATUS        = 8'h04;
+  localparam logic [7:0] OCCURRENCES   = 8'h08;
+  localparam logic [7:0] THRESHOLD     = 8'h0C;
+  localparam logic [7:0] ENERGY_SHIFT  = 8'h10;
+  localparam logic [7:0] DOPPLER_STEP0 = 8'h14;
+  localparam logic [7:0] ENERGY_ADDR   = 8'h24;
+  localparam logic [7:0] ENERGY_LO     = 8'h28;
+  localparam logic [7:0] PROGRESS      = 8'h34;
+  localparam logic [7:0] CANDIDATE0    = 8'h40;
+  localparam logic [7:0] UNMAPPED      = 8'h94;
+
+  localparam logic [31:0] START            = 32'h1;
+  localparam logic [31:0] IRQ_ENABLE       = 32'h2;
+  localparam logic [31:0] ABORT_IRQ_ENABLE = 32'h4;
+
+  localparam logic [31:0] ST_BUSY    = 32'h1;
+  localparam logic [31:0] ST_DONE    = 32'h2;
+  localparam logic [31:0] ST_ABORTED = 32'h4;
+  localparam logic [31:0] ST_RUN     = ST_BUSY | ST_DONE | ST_ABORTED;
+
+  localparam logic [1:0] OKAY   = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int SUBFRAME = 1920;
+  localparam int WORDS = 2016;
+
+  // A valid held this many axi cycles without its ready, or a response owed this long, is a hang
+  localparam longint HANG_EDGES = 256;
+  localparam longint RUN_LIMIT = 200_000;
+
+`ifdef NSSS_NUM_LANES
+  localparam int LANES = `NSSS_NUM_LANES;
+`else
+  localparam int LANES = 3;
+`endif
+
+  // ports
+  logic        core_clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic [31:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tuser = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  logic [7:0]  s_axil_awaddr = '0;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = 4'hF;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b1;
+  logic [7:0]  s_axil_araddr = '0;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b1;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+  logic        m_axis_tlast;
+  logic        irq;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  nsss dut (
+    .core_clk       (core_clk),
+    .axi_clk        (axi_clk),
+    .core_rst_n     (core_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .irq            (irq),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+`ifdef NSSS_NUM_LANES
+  defparam dut.NUM_LANES = `NSSS_NUM_LANES;
+`endif
+
+  // options
+  string  test_name = "";
+  int     seed = 1;
+  real    period_ns = 0.90422;
+  string  case_dir = "tests/cases";
+  string  case_name = "single";
+  bit     abort_irq = 1'b0;
+  int     pulse = 1;
+  longint watchdog_cycles = 64'd4_000_000;
+
+  // clocks
+  // The axi_clk edge is set before the core_clk edge, so a process woken by core_clk already sees it.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      axi_clk = 1'b1;
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+      axi_clk = 1'b0;
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Axi edge k is core edge 2k - 1
+  longint core_cycle = 0;
+  longint axi_edge = 0;
+  string  part = "setup";
+
+  task automatic fail(input string message);
+    $display("PORT TEST FAIL: %s: %s (axi edge %0d, core cycle %0d)", part, message, axi_edge, core_cycle);
+    $fatal(1, "nsss_port_tb: %s", message);
+  endtask
+
+  task automatic begin_part(input string name);
+    part = name;
+    $display("part %s, axi edge %0d", part, axi_edge);
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_cycle > watchdog_cycles)
+      fail($sformatf("time-out, still running after %0d core cycles", watchdog_cycles));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register model
+  // ---------------------------------------------------------------------------
+
+  // Only for a test without runs, where STATUS and the result registers stay 0
+  bit          model_on = 1'b0;
+  logic [6:0]  model_occurrences;
+  logic [15:0] model_threshold;
+  logic [5:0]  model_shift;
+  logic [15:0] model_step[4];
+  logic        model_irq_enable;
+  logic        model_abort_enable;
+
+  function automatic void model_reset();
+    model_occurrences = 7'd1;
+    model_threshold = '0;
+    model_shift = '0;
+    foreach (model_step[i])
+      model_step[i] = '0;
+    model_irq_enable = 1'b0;
+    model_abort_enable = 1'b0;
+  endfunction
+
+  function automatic logic [33:0] model_read(input logic [7:0] addr);
+    logic [31:0] data;
+    data = '0;
+    case (addr[7:2])
+      6'd0:          data[2:1] = {abort_irq & model_abort_enable, model_irq_enable};
+      6'd1:          data = '0;
+      6'd2:          data[6:0] = model_occurrences;
+      6'd3:          data[15:0] = model_threshold;
+      6'd4:          data[5:0] = model_shift;
+      6'd5, 6'd6,
+      6'd7, 6'd8:    data[15:0] = model_step[addr[7:2] - 6'd5];
+      6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15,
+      6'd16, 6'd17, 6'd18, 6'd19:
+                     data = '0;
+      default:       return {SLVERR, 32'd0};
+    endcase
+    return {OKAY, data};
+  endfunction
+
+  // The random master never writes CONTROL or ENERGY_ADDR
+  function automatic logic [1:0] model_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    logic [31:0] mask, merged;
+    mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+    case (addr[7:2])
+      6'd0:
+        if (strb[0]) begin
+          model_irq_enable = data[1];
+          model_abort_enable = data[2];
+        end
+      6'd1: ;
+      6'd2: begin
+        merged = ({25'd0, model_occurrences} & ~mask) | (data & mask);
+        if (merged == 0 || merged > 64)
+          return SLVERR;
+        model_occurrences = merged[6:0];
+      end
+      6'd3: model_threshold = (model_threshold & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+      6'd4: model_shift = (model_shift & ~mask[5:0]) | (data[5:0] & mask[5:0]);
+      6'd5, 6'd6, 6'd7, 6'd8:
+        model_step[addr[7:2] - 6'd5] = (model_step[addr[7:2] - 6'd5] & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+      default: return SLVERR;
+    endcase
+    return OKAY;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Port monitor
+  // ---------------------------------------------------------------------------
+
+  // Each transfer carries the axi edge that took it. AW and W transfers pair up in order, and the write is
+  // taken at the later of the two edges. A read taken on the same edge as a write sees the contents before it.
+  typedef struct packed {
+    longint      at;
+    logic [7:0]  addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    logic [1:0]  resp;
+  } transfer_t;
+
+  bit          checking = 1'b0;
+  transfer_t   aw_items[$];
+  transfer_t   w_items[$];
+  transfer_t   b_owed[$];
+  transfer_t   r_owed[$];
+  logic [7:0]  written[$];
+  longint      aw_last = -1, w_last = -1, ar_last = -1, b_last = -1, r_last = -1;
+  logic [1:0]  b_last_resp, r_last_resp;
+  logic [31:0] r_last_data;
+  longint      writes_taken = 0, writes_answered = 0, reads_taken = 0, reads_answered = 0;
+  longint      aw_waited = 0, w_waited = 0, ar_waited = 0;
+  bit          b_hold = 1'b0, r_hold = 1'b0;
+  logic [1:0]  b_hold_resp, r_hold_resp;
+  logic [31:0] r_hold_data;
+  logic [32:0] beats[$];
+
+  function automatic string signed_text(input longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string resp_name(input logic [1:0] resp);
+    if (resp == OKAY)
+      return "OKAY";
+    if (resp == SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", resp);
+  endfunction
+
+  always @(posedge axi_clk) begin : monitor
+    bit aw_hs, w_hs, b_hs, ar_hs, r_hs;
+    transfer_t item, address, data;
+    logic [33:0] expected;
+
+    axi_edge++;
+    aw_hs = s_axil_awvalid && s_axil_awready;
+    w_hs = s_axil_wvalid && s_axil_wready;
+    b_hs = s_axil_bvalid && s_axil_bready;
+    ar_hs = s_axil_arvalid && s_axil_arready;
+    r_hs = s_axil_rvalid && s_axil_rready;
+
+    if (m_axis_tvalid && m_axis_tready)
+      beats.push_back({m_axis_tlast, m_axis_tdata});
+
+    if (!checking) begin
+      aw_items.delete();
+      w_items.delete();
+      b_owed.delete();
+      r_owed.delete();
+      written.delete();
+      aw_waited = 0;
+      w_waited = 0;
+      ar_waited = 0;
+      b_hold = 1'b0;
+      r_hold = 1'b0;
+    end else begin
+      // responses
+      if (b_hold && (!s_axil_bvalid || s_axil_bresp !== b_hold_resp))
+        fail($sformatf("BVALID %b BRESP %s before BREADY, expected 1 and %s held", s_axil_bvalid,
+                       resp_name(s_axil_bresp), resp_name(b_hold_resp)));
+      if (r_hold && (!s_axil_rvalid || s_axil_rresp !== r_hold_resp || s_axil_rdata !== r_hold_data))
+        fail($sformatf("RVALID %b RDATA %h RRESP %s before RREADY, expected 1, %h and %s held", s_axil_rvalid,
+                       s_axil_rdata, resp_name(s_axil_rresp), r_hold_data, resp_name(r_hold_resp)));
+      if (s_axil_bvalid && b_owed.size() == 0)
+        fail("BVALID with no write taken and unanswered");
+      if (s_axil_rvalid && r_owed.size() == 0)
+        fail("RVALID with no read taken and unanswered");
+      if (s_axil_bvalid && axi_edge < b_owed[0].at + 3)
+        fail($sformatf("write response at edge %0d for the write taken at edge %0d, expected 3 or more edges later",
+                       axi_edge, b_owed[0].at));
+      if (s_axil_rvalid && axi_edge < r_owed[0].at + 3)
+        fail($sformatf("read response at edge %0d for the read taken at edge %0d, expected 3 or more edges later",
+                       axi_edge, r_owed[0].at));
+      if (b_hs) begin
+        item = b_owed.pop_front();
+        if (model_on && s_axil_bresp !== item.resp)
+          fail($sformatf("write of %h (wstrb %b) to 0x%h taken at edge %0d answered %s, expected %s", item.data,
+                         item.strb, item.addr, item.at, resp_name(s_axil_bresp), resp_name(item.resp)));
+        b_last = axi_edge;
+        b_last_resp = s_axil_bresp;
+        writes_answered++;
+        written.push_back(item.addr);
+      end
+      if (r_hs) begin
+        item = r_owed.pop_front();
+        if (model_on && (s_axil_rdata !== item.data || s_axil_rresp !== item.resp))
+          fail($sformatf("read of 0x%h taken at edge %0d answered %h %s, expected %h %s", item.addr, item.at,
+                         s_axil_rdata, resp_name(s_axil_rresp), item.data, resp_name(item.resp)));
+        r_last = axi_edge;
+        r_last_resp = s_axil_rresp;
+        r_last_data = s_axil_rdata;
+        reads_answered++;
+      end
+      if (b_owed.size() != 0 && !s_axil_bvalid && axi_edge > b_owed[0].at + HANG_EDGES)
+        fail($sformatf("no response to the write to 0x%h taken at edge %0d", b_owed[0].addr, b_owed[0].at));
+      if (r_owed.size() != 0 && !s_axil_rvalid && axi_edge > r_owed[0].at + HANG_EDGES)
+        fail($sformatf("no response to the read of 0x%h taken at edge %0d", r_owed[0].addr, r_owed[0].at));
+
+      // requests, the read first so that it sees the contents before a write of the same edge
+      if (ar_hs) begin
+        expected = model_read(s_axil_araddr);
+        r_owed.push_back('{at: axi_edge, addr: s_axil_araddr, data: expected[31:0], strb: 4'h0,
+                           resp: expected[33:32]});
+        ar_last = axi_edge;
+        reads_taken++;
+      end
+      if (aw_hs) begin
+        aw_items.push_back('{at: axi_edge, addr: s_axil_awaddr, data: '0, strb: '0, resp: OKAY});
+        aw_last = axi_edge;
+      end
+      if (w_hs) begin
+        w_items.push_back('{at: axi_edge, addr: '0, data: s_axil_wdata, strb: s_axil_wstrb, resp: OKAY});
+        w_last = axi_edge;
+      end
+      while (aw_items.size() != 0 && w_items.size() != 0) begin
+        address = aw_items.pop_front();
+        data = w_items.pop_front();
+        item = '{at: address.at > data.at ? address.at : data.at, addr: address.addr, data: data.data,
+                 strb: data.strb, resp: OKAY};
+        if (model_on)
+          item.resp = model_write(item.addr, item.data, item.strb);
+        b_owed.push_back(item);
+        writes_taken++;
+      end
+
+      // valids left waiting
+      aw_waited = s_axil_awvalid && !aw_hs ? aw_waited + 1 : 0;
+      w_waited = s_axil_wvalid && !w_hs ? w_waited + 1 : 0;
+      ar_waited = s_axil_arvalid && !ar_hs ? ar_waited + 1 : 0;
+      if (aw_waited > HANG_EDGES || w_waited > HANG_EDGES || ar_waited > HANG_EDGES)
+        fail($sformatf("port hangs: AWVALID %b for %0d edges, WVALID %b for %0d, ARVALID %b for %0d, without a ready",
+                       s_axil_awvalid, aw_waited, s_axil_wvalid, w_waited, s_axil_arvalid, ar_waited));
+
+      b_hold = s_axil_bvalid && !s_axil_bready;
+      b_hold_resp = s_axil_bresp;
+      r_hold = s_axil_rvalid && !s_axil_rready;
+      r_hold_resp = s_axil_rresp;
+      r_hold_data = s_axil_rdata;
+    end
+  end
+
+  // irq as each axi edge left it
+  longint irq_rise = -1, irq_fall = -1;
+  bit     irq_last = 1'b0;
+
+  always @(negedge core_clk)
+    if (axi_clk) begin
+      if (irq && !irq_last)
+        irq_rise = axi_edge;
+      if (!irq && irq_last)
+        irq_fall = axi_edge;
+      irq_last = irq;
+    end
+
+  task automatic check_port_drained();
+    if (aw_items.size() != 0 || w_items.size() != 0)
+      fail($sformatf("%0d AW and %0d W transfers left without their other half", aw_items.size(), w_items.size()));
+    if (b_owed.size() != 0 || r_owed.size() != 0 || writes_taken != writes_answered || reads_taken != reads_answered)
+      fail($sformatf("%0d writes taken, %0d answered; %0d reads taken, %0d answered", writes_taken,
+                     writes_answered, reads_taken, reads_answered));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample source
+  // ---------------------------------------------------------------------------
+
+  // Items are {tlast, tuser, tdata}. The next item is offered in the cycle after the last one is taken.
+  logic [33:0] stream_queue[$];
+  bit stream_taken = 1'b0;
+
+  always @(posedge core_clk)
+    if (s_axis_tvalid && s_axis_tready)
+      stream_taken = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (stream_taken) begin
+      stream_taken = 1'b0;
+      s_axis_tvalid = 1'b0;
+    end
+    if (!s_axis_tvalid && stream_queue.size() != 0) begin
+      {s_axis_tlast, s_axis_tuser, s_axis_tdata} = stream_queue.pop_front();
+      s_axis_tvalid = 1'b1;
+    end
+  end
+
+  task automatic stream_flush();
+    stream_queue.delete();
+    s_axis_tvalid = 1'b0;
+    stream_taken = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port master
+  // ---------------------------------------------------------------------------
+
+  // Inputs change just after the falling core edge that follows an axi edge, and the pins then already show
+  // the readies of the coming edge, since every output comes from a flip-flop.
+  task automatic next_edge();
+    @(posedge axi_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic wait_axi(input longint cycles);
+    repeat (cycles) next_edge();
+  endtask
+
+  task automatic wait_until_edge(input longint target);
+    while (axi_edge < target)
+      next_edge();
+  endtask
+
+  // One engine per direction keeps Verilator from inlining a whole transfer at every call site. A write offers
+  // AW and W together, on the edge write_offer or the next one, and drops each valid after its own handshake.
+  logic [7:0]  write_addr = '0;
+  logic [31:0] write_data = '0;
+  longint      write_offer = 0;
+  bit          write_go = 1'b0;
+  longint      write_first = 0, write_taken = 0;
+  logic [1:0]  write_resp;
+
+  initial forever begin : write_engine
+    longint aw_at, w_at;
+    wait (write_go);
+    if (write_offer != 0 && axi_edge >= write_offer)
+      fail($sformatf("write to 0x%h aimed at edge %0d, too late to offer", write_addr, write_offer));
+    while (write_offer != 0 && axi_edge + 1 < write_offer)
+      next_edge();
+    s_axil_awaddr = write_addr;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    write_first = axi_edge + 1;
+    aw_at = -1;
+    w_at = -1;
+    while (aw_at < 0 || w_at < 0) begin
+      next_edge();
+      if (aw_at < 0 && aw_last == axi_edge) begin
+        aw_at = axi_edge;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_at < 0 && w_last == axi_edge) begin
+        w_at = axi_edge;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    write_taken = aw_at > w_at ? aw_at : w_at;
+    while (b_last <= write_taken)
+      next_edge();
+    write_resp = b_last_resp;
+    write_go = 1'b0;
+  end
+
+  logic [7:0]  read_addr = '0;
+  bit          read_go = 1'b0;
+  longint      read_taken = 0;
+  logic [31:0] read_data;
+  logic [1:0]  read_resp;
+
+  initial forever begin : read_engine
+    wait (read_go);
+    s_axil_araddr = read_addr;
+    s_axil_arvalid = 1'b1;
+    do
+      next_edge();
+    while (ar_last != axi_edge);
+    s_axil_arvalid = 1'b0;
+    read_taken = axi_edge;
+    while (r_last <= read_taken)
+      next_edge();
+    read_data = r_last_data;
+    read_resp = r_last_resp;
+    read_go = 1'b0;
+  end
+
+  task automatic write_at(input logic [7:0] addr, input logic [31:0] data, input longint offer);
+    write_addr = addr;
+    write_data = data;
+    write_offer = offer;
+    write_go = 1'b1;
+    wait (!write_go);
+    if (write_resp !== OKAY)
+      fail($sformatf("write of %h to 0x%h answered %s, expected OKAY", data, addr, resp_name(write_resp)));
+  endtask
+
+  task automatic write_reg(input logic [7:0] addr, input logic [31:0] data);
+    write_at(addr, data, 0);
+  endtask
+
+  task automatic read_reg(input logic [7:0] addr, output logic [31:0] data);
+    read_addr = addr;
+    read_go = 1'b1;
+    wait (!read_go);
+    if (read_resp !== OKAY)
+      fail($sformatf("read of 0x%h answered %s, expected OKAY", addr, resp_name(read_resp)));
+    data = read_data;
+  endtask
+
+  task automatic read_expect(input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s reads %h, expected %h (mask %h)", what, data, expected, mask));
+  endtask
+
+  // Returns at the drive point before the edge on which a request is offered: the first edge from first on
+  // that has the ready high, or first + 3 when none comes
+  task automatic aim_at_ready(input longint first, input bit read);
+    while (axi_edge + 1 < first)
+      next_edge();
+    for (int i = 0; i < 3; i++) begin
+      if (read ? s_axil_arready : s_axil_wready)
+        return;
+      next_edge();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case and runs
+  // ---------------------------------------------------------------------------
+
+  logic [39:0] case_config[0:15];
+  logic [35:0] case_stream[0:4*SUBFRAME-1];
+  logic [31:0] case_candidates[0:3];
+  int case_lines = 0;
+  int case_count = 0;
+
+  task automatic load_case();
+    string path;
+    path = {case_dir, "/", case_name};
+    foreach (case_config[i])
+      case_config[i] = '1;
+    foreach (case_candidates[i])
+      case_candidates[i] = 32'hDEAD_BEEF;
+    case_stream[SUBFRAME-1] = '1;
+    $readmemh({path, "/config.hex"}, case_config);
+    $readmemh({path, "/stream.hex"}, case_stream);
+    $readmemh({path, "/candidates.hex"}, case_candidates);
+    while (case_lines < 16 && case_config[case_lines] !== '1) begin
+      if (case_config[case_lines][39:32] == OCCURRENCES)
+        case_count = int'(case_config[case_lines][6:0]);
+      case_lines++;
+    end
+    if (case_count != 1)
+      fail($sformatf("case %s: %0d occurrences, expected a case of one", case_name, case_count));
+    if (case_candidates[3] === 32'hDEAD_BEEF || case_stream[SUBFRAME-1] === '1)
+      fail($sformatf("case %s: vector files missing or short", case_name));
+  endtask
+
+  task automatic full_reset();
+    checking = 1'b0;
+    stream_flush();
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_axi(12);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_axi(6);
+    beats.delete();
+    checking = 1'b1;
+  endtask
+
+  task automatic configure();
+    for (int i = 0; i < case_lines; i++)
+      write_reg(case_config[i][39:32], case_config[i][31:0]);
+  endtask
+
+  logic [31:0] run_control;
+  longint run_start = 0;
+
+  task automatic start_run();
+    beats.delete();
+    stream_flush();
+    irq_rise = -1;
+    irq_fall = -1;
+    write_reg(CONTROL, START | run_control);
+    run_start = write_taken;
+    for (int i = 0; i < SUBFRAME; i++)
+      stream_queue.push_back(case_stream[i][33:0]);
+  endtask
+
+  // Pulls core_rst_n low so that core edges first to first + length - 1 sample it low
+  task automatic core_pulse(input longint first, input int length);
+    fork
+      begin
+        while (core_cycle < first - 1)
+          @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (length)
+          @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_run_end(output logic [31:0] status);
+    longint deadline;
+    deadline = core_cycle + RUN_LIMIT;
+    forever begin
+      wait_axi(128);
+      read_reg(STATUS, status);
+      if (!(status & ST_BUSY))
+        break;
+      if (core_cycle > deadline)
+        fail($sformatf("run still BUSY after %0d core cycles", RUN_LIMIT));
+    end
+  endtask
+
+  task automatic check_packet(input string what);
+    longint deadline;
+    deadline = axi_edge + 2000;
+    while (beats.size() < 4 && axi_edge < deadline)
+      next_edge();
+    wait_axi(8);
+    if (beats.size() != 4)
+      fail($sformatf("%s: %0d candidate beats, expected 4", what, beats.size()));
+    for (int i = 0; i < 4; i++)
+      if (beats[i] !== {1'(i == 3), case_candidates[i]})
+        fail($sformatf("%s: candidate beat %0d is %h with tlast %b, expected %h with tlast %b", what, i,
+                       beats[i][31:0], beats[i][32], case_candidates[i], i == 3));
+    beats.delete();
+  endtask
+
+  task automatic check_done_run(input string what);
+    read_expect(STATUS, ST_DONE, ST_RUN, {what, ": STATUS"});
+    read_expect(PROGRESS, case_count, 32'h7F, {what, ": PROGRESS"});
+    for (int i = 0; i < 4; i++)
+      read_expect(CANDIDATE0 + 8'(4 * i), case_candidates[i], '1, $sformatf("%s: CANDIDATE%0d", what, i));
+    check_packet(what);
+  endtask
+
+  task automatic check_aborted_run(input string what);
+    read_expect(STATUS, ST_ABORTED, ST_RUN, {what, ": STATUS"});
+    wait_axi(64);
+    if (beats.size() != 0)
+      fail($sformatf("%s: %0d candidate beats after an aborted run, expected none", what, beats.size()));
+  endtask
+
+  // A run with DONE read from the register file, the reference for the edges of the others
+  longint done_after = 0;
+
+  task automatic reference_run();
+    longint deadline;
+    full_reset();
+    configure();
+    start_run();
+    deadline = axi_edge + RUN_LIMIT / 2;
+    while (!dut.u_regs.done) begin
+      next_edge();
+      if (axi_edge > deadline)
+        fail($sformatf("reference run: DONE not set within %0d core cycles", RUN_LIMIT));
+    end
+    done_after = axi_edge - run_start;
+    wait_axi(4);
+    check_done_run("reference run");
+    $display("%s: reference run sets DONE %0d axi edges after the START write (core edge %0d of the run)", part,
+             done_after, 2 * done_after);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Withdrawn requests and the random master
+  // ---------------------------------------------------------------------------
+
+  // W alone from the first edge on that meets WREADY, then AW once W has gone. AW is offered beside W after
+  // a few edges, so that a slave that waits for AW cannot stall the master, but the write then fails as
+  // unexercised.
+  task automatic lone_data_write(input logic [7:0] addr, input logic [31:0] data, input longint first);
+    longint offered, aw_at, w_at;
+    bit lone;
+    aim_at_ready(first, 1'b0);
+    s_axil_awaddr = UNMAPPED;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    offered = axi_edge + 1;
+    aw_at = -1;
+    w_at = -1;
+    lone = 1'b0;
+    while (w_at < 0) begin
+      next_edge();
+      if (s_axil_awvalid && aw_last == axi_edge) begin
+        aw_at = axi_edge;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_last == axi_edge) begin
+        w_at = axi_edge;
+        lone = aw_at < 0 && !s_axil_awvalid;
+        s_axil_wvalid = 1'b0;
+      end else if (axi_edge == offered + 8 && aw_at < 0) begin
+        s_axil_awaddr = addr;
+        s_axil_awvalid = 1'b1;
+      end
+    end
+    if (!lone)
+      fail($sformatf("unexercised: W offered at edge %0d was taken at edge %0d with AWVALID high, not alone",
+                     offered, w_at));
+    if (aw_at < 0) begin
+      s_axil_awaddr = addr;
+      s_axil_awvalid = 1'b1;
+      while (aw_at < 0) begin
+        next_edge();
+        if (aw_last == axi_edge)
+          aw_at = axi_edge;
+      end
+      s_axil_awvalid = 1'b0;
+    end
+    while (b_last <= aw_at)
+      next_edge();
+    if (b_last_resp !== OKAY)
+      fail($sformatf("write of %h to 0x%h with W first answered %s, expected OKAY", data, addr,
+                     resp_name(b_last_resp)));
+    $display("%s: W offered alone at edge %0d and taken at %0d, AW taken at %0d, response at %0d", part, offered,
+             w_at, aw_at, b_last);
+  endtask
+
+  task automatic idle_port_withdrawal();
+    longint first;
+    write_reg(ENERGY_SHIFT, 32'h15);
+    write_reg(DOPPLER_STEP0, 32'h1111);
+    wait_axi(4);
+    if (s_axil_awready || s_axil_wready || s_axil_arready)
+      fail("a ready is high on an idle port");
+
+    // AW and W for one edge, before any ready
+    s_axil_awaddr = ENERGY_SHIFT;
+    s_axil_wdata = 32'h2A;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    next_edge();
+    first = axi_edge;
+    if (aw_last == first || w_last == first)
+      fail($sformatf("unexercised: the write to ENERGY_SHIFT was taken at edge %0d, before its valids fell", first));
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = UNMAPPED;
+    s_axil_wdata = 32'hDEAD_0015;
+    next_edge();
+
+    lone_data_write(DOPPLER_STEP0, 32'h2222, first + 2);
+    $display("%s: AW and W of the withdrawn write high at edge %0d only", part, first);
+    read_expect(ENERGY_SHIFT, 32'h15, '1, "ENERGY_SHIFT after the withdrawn write");
+    read_expect(DOPPLER_STEP0, 32'h2222, '1, "DOPPLER_STEP0 after the write with W first");
+    write_reg(THRESHOLD, 32'h0BEE);
+    read_expect(THRESHOLD, 32'h0BEE, '1, "THRESHOLD after a later write");
+    check_port_drained();
+  endtask
+
+  task automatic response_withdrawal();
+    longint aw_at, w_at, taken, answered;
+    write_reg(ENERGY_SHIFT, 32'h15);
+    s_axil_bready = 1'b0;
+
+    // write A, its response held back
+    s_axil_awaddr = THRESHOLD;
+    s_axil_wdata = 32'h0A0A;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    aw_at = -1;
+    w_at = -1;
+    while (aw_at < 0 || w_at < 0) begin
+      next_edge();
+      if (aw_at < 0 && aw_last == axi_edge) begin
+        aw_at = axi_edge;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_at < 0 && w_last == axi_edge) begin
+        w_at = axi_edge;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    taken = aw_at > w_at ? aw_at : w_at;
+
+    // write X until A's response is taken, three edges later at the earliest
+    s_axil_awaddr = ENERGY_SHIFT;
+    s_axil_wdata = 32'h3F;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    answered = -1;
+    while (answered < 0) begin
+      if (axi_edge == taken + 3)
+        s_axil_bready = 1'b1;
+      next_edge();
+      if (aw_last == axi_edge || w_last == axi_edge)
+        fail($sformatf("write X taken at edge %0d, before the response of write A (taken at %0d) was accepted",
+                       axi_edge, taken));
+      if (b_last == axi_edge)
+        answered = axi_edge;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = UNMAPPED;
+    s_axil_wdata = 32'hDEAD_003F;
+    next_edge();
+
+    lone_data_write(DOPPLER_STEP0, 32'h4444, answered + 2);
+    $display("%s: write A taken at edge %0d, its response at %0d, write X offered from %0d to %0d", part, taken,
+             answered, taken + 1, answered);
+    read_expect(ENERGY_SHIFT, 32'h15, '1, "ENERGY_SHIFT after the withdrawn write X");
+    read_expect(THRESHOLD, 32'h0A0A, '1, "THRESHOLD after write A");
+    read_expect(DOPPLER_STEP0, 32'h4444, '1, "DOPPLER_STEP0 after the write with W first");
+    write_reg(DOPPLER_STEP0 + 8'd4, 32'h5555);
+    read_expect(DOPPLER_STEP0 + 8'd4, 32'h5555, '1, "DOPPLER_STEP1 after a later write");
+    check_port_drained();
+  endtask
+
+  task automatic read_withdrawal();
+    longint taken, answered, offered, read_at;
+    write_reg(OCCURRENCES, 32'd9);
+    write_reg(THRESHOLD, 32'h1234);
+    write_reg(ENERGY_SHIFT, 32'h21);
+    s_axil_rready = 1'b0;
+
+    // read A, its response held back, then read B until A's response is taken
+    s_axil_araddr = OCCURRENCES;
+    s_axil_arvalid = 1'b1;
+    do
+      next_edge();
+    while (ar_last != axi_edge);
+    taken = axi_edge;
+    s_axil_araddr = THRESHOLD;
+    answered = -1;
+    while (answered < 0) begin
+      if (axi_edge == taken + 2)
+        s_axil_rready = 1'b1;
+      next_edge();
+      if (ar_last == axi_edge)
+        fail($sformatf("read B taken at edge %0d, before the response of read A (taken at %0d) was accepted",
+                       axi_edge, taken));
+      if (r_last == axi_edge)
+        answered = axi_edge;
+    end
+    if (r_last_data !== 32'd9)
+      fail($sformatf("read A of OCCURRENCES answered %h, expected 9", r_last_data));
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = UNMAPPED;
+    next_edge();
+
+    // read C on a ready that the withdrawn read B raised
+    aim_at_ready(answered + 2, 1'b1);
+    s_axil_araddr = ENERGY_SHIFT;
+    s_axil_arvalid = 1'b1;
+    offered = axi_edge + 1;
+    do
+      next_edge();
+    while (ar_last != axi_edge);
+    read_at = axi_edge;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = UNMAPPED;
+    while (r_last <= read_at)
+      next_edge();
+    $display("%s: read A taken at edge %0d, its response at %0d, read B offered from %0d to %0d, read C offered at %0d and taken at %0d, answered %h %s",
+             part, taken, answered, taken + 1, answered, offered, read_at, r_last_data, resp_name(r_last_resp));
+    if (r_last_data !== 32'h21 || r_last_resp !== OKAY)
+      fail($sformatf("read C of ENERGY_SHIFT answered %h %s, expected 00000021 OKAY", r_last_data,
+                     resp_name(r_last_resp)));
+    if (read_at != offered)
+      fail($sformatf("unexercised: read C taken at edge %0d, %0d edges after its ARVALID rose, not on the first",
+                     read_at, read_at - offered));
+    read_expect(THRESHOLD, 32'h1234, '1, "THRESHOLD after the withdrawn read");
+    check_port_drained();
+  endtask
+
+  // Any W may pair with any AW after a withdrawal, so CONTROL is only read, to keep START out
+  localparam logic [7:0] TARGETS[0:13] = '{STATUS, OCCURRENCES, THRESHOLD, ENERGY_SHIFT, DOPPLER_STEP0,
+                                           DOPPLER_STEP0 + 8'd4, DOPPLER_STEP0 + 8'd8, DOPPLER_STEP0 + 8'd12,
+                                           ENERGY_LO, UNMAPPED, CONTROL, ENERGY_ADDR, PROGRESS, CANDIDATE0};
+  localparam int WRITE_TARGETS = 10;
+
+  function automatic logic [31:0] random_data(input logic [7:0] addr);
+    logic [31:0] data;
+    data = $urandom();
+    if (addr == OCCURRENCES && $urandom_range(3) != 0)
+      data = $urandom_range(3) != 0 ? $urandom_range(64, 1) : $urandom_range(127, 65) % 128;
+    return data;
+  endfunction
+
+  // Each edge the master may withdraw a write or a read that is still up, or all of them at once as a master
+  // does when it is reset, or start a request. A withdrawn write drops both of its halves that have not yet
+  // transferred, since a W that no AW follows would stall the port for good. The half that did transfer pairs
+  // with the other half of the next write. A write offers AW and W together or one of them up to three edges
+  // first. Reads mostly go back to the address of a write just answered.
+  task automatic random_master(input int count);
+    int aw_delay, w_delay, withdrawn_aw, withdrawn_w, withdrawn_ar, halves, orders[3];
+    bit aw_up, w_up, ar_up, aw_sent, w_sent;
+    longint first_write, first_read;
+    logic [7:0] addr;
+    first_write = writes_answered;
+    first_read = reads_answered;
+    aw_up = 1'b0;
+    w_up = 1'b0;
+    ar_up = 1'b0;
+    aw_delay = -1;
+    w_delay = -1;
+    withdrawn_aw = 0;
+    withdrawn_w = 0;
+    withdrawn_ar = 0;
+    halves = 0;
+    aw_sent = 1'b0;
+    w_sent = 1'b0;
+    orders = '{0, 0, 0};
+    while (writes_answered - first_write < count) begin
+      if (aw_up && aw_last == axi_edge) begin
+        aw_up = 1'b0;
+        aw_sent = 1'b1;
+      end
+      if (w_up && w_last == axi_edge) begin
+        w_up = 1'b0;
+        w_sent = 1'b1;
+      end
+      if (ar_up && ar_last == axi_edge)
+        ar_up = 1'b0;
+
+      // withdrawals
+      if ($urandom_range(63) == 0) begin
+        halves += int'((aw_up || aw_delay >= 0) && w_sent || (w_up || w_delay >= 0) && aw_sent);
+        withdrawn_aw += int'(aw_up);
+        withdrawn_w += int'(w_up);
+        withdrawn_ar += int'(ar_up);
+        aw_up = 1'b0;
+        w_up = 1'b0;
+        ar_up = 1'b0;
+        aw_delay = -1;
+        w_delay = -1;
+      end
+      if ((aw_up || w_up) && $urandom_range(15) == 0) begin
+        halves += int'((aw_up || aw_delay >= 0) && w_sent || (w_up || w_delay >= 0) && aw_sent);
+        withdrawn_aw += int'(aw_up);
+        withdrawn_w += int'(w_up);
+        aw_up = 1'b0;
+        w_up = 1'b0;
+        aw_delay = -1;
+        w_delay = -1;
+      end
+      if (ar_up && $urandom_range(23) == 0) begin
+        ar_up = 1'b0;
+        withdrawn_ar++;
+      end
+
+      // new requests
+      if (!aw_up && !w_up && aw_delay < 0 && w_delay < 0 && written.size() < 2 && $urandom_range(1) == 0) begin
+        addr = TARGETS[$urandom_range(WRITE_TARGETS - 1)];
+        s_axil_awaddr = addr;
+        s_axil_wdata = random_data(addr);
+        s_axil_wstrb = $urandom_range(3) == 0 ? 4'($urandom()) : 4'hF;
+        aw_sent = 1'b0;
+        w_sent = 1'b0;
+        case ($urandom_range(2))
+          0: begin aw_delay = 0; w_delay = 0; orders[0]++; end
+          1: begin aw_delay = 0; w_delay = $urandom_range(3, 1); orders[1]++; end
+          default: begin w_delay = 0; aw_delay = $urandom_range(3, 1); orders[2]++; end
+        endcase
+      end
+      if (aw_delay == 0)
+        aw_up = 1'b1;
+      if (w_delay == 0)
+        w_up = 1'b1;
+      if (aw_delay >= 0)
+        aw_delay--;
+      if (w_delay >= 0)
+        w_delay--;
+      if (!ar_up && $urandom_range(2) == 0) begin
+        if (written.size() != 0 && $urandom_range(3) != 0)
+          s_axil_araddr = written.pop_front();
+        else
+          s_axil_araddr = TARGETS[$urandom_range(13)];
+        ar_up = 1'b1;
+      end
+
+      // Address and data lines carry junk while their valid is low
+      if (!aw_up && aw_delay < 0)
+        s_axil_awaddr = 8'($urandom());
+      if (!w_up && w_delay < 0)
+        s_axil_wdata = $urandom();
+      if (!ar_up)
+        s_axil_araddr = 8'($urandom());
+      s_axil_awvalid = aw_up;
+      s_axil_wvalid = w_up;
+      s_axil_arvalid = ar_up;
+      s_axil_bready = $urandom_range(1);
+      s_axil_rready = $urandom_range(1);
+      next_edge();
+    end
+
+    // A last withdrawal of everything still up, then the other half of a write left with one
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    if (w_items.size() != 0) begin
+      s_axil_awaddr = THRESHOLD;
+      s_axil_awvalid = 1'b1;
+      do
+        next_edge();
+      while (aw_last != axi_edge);
+      s_axil_awvalid = 1'b0;
+    end
+    if (aw_items.size() != 0) begin
+      s_axil_wdata = random_data(aw_items[0].addr);
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      do
+        next_edge();
+      while (w_last != axi_edge);
+      s_axil_wvalid = 1'b0;
+    end
+    wait_axi(16);
+    check_port_drained();
+    for (int i = 0; i < 14; i++) begin
+      logic [31:0] data;
+      read_reg(TARGETS[i] == UNMAPPED ? THRESHOLD : TARGETS[i], data);
+    end
+    $display("%s: %0d writes and %0d reads answered, each checked against the register model; %0d AW, %0d W and %0d AR valids withdrawn, %0d writes withdrawn after one half had transferred; %0d writes offered with AW and W together, %0d with AW first, %0d with W first",
+             part, writes_answered - first_write, reads_answered - first_read, withdrawn_aw, withdrawn_w,
+             withdrawn_ar, halves, orders[0], orders[1], orders[2]);
+    if (withdrawn_aw == 0 || withdrawn_w == 0 || withdrawn_ar == 0 || orders[1] == 0 || orders[2] == 0)
+      fail("unexercised: a kind of withdrawal or an order of AW and W never came up");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  // The register model starts from the reset values, so each of these tests begins with a reset
+  task automatic test_port(input string name);
+    model_on = 1'b1;
+    model_reset();
+    full_reset();
+    begin_part(name);
+    case (test_name)
+      "write_withdrawn_idle": idle_port_withdrawal();
+      "write_withdrawn_busy": response_withdrawal();
+      "read_withdrawn_busy":  read_withdrawal();
+      default:                random_master(400);
+    endcase
+    if (irq_rise >= 0)
+      fail($sformatf("irq rose at edge %0d without a run", irq_rise));
+  endtask
+
+  // The write of 1 to DONE is taken from three edges before the edge that sets DONE to three after it. DONE
+  // must stay set and irq high when the write is taken on that edge or before it.
+  task automatic test_done_w1c();
+    longint set_at, latency;
+    bit exercised;
+    logic [31:0] status;
+    begin_part("DONE set under W1C");
+    reference_run();
+    latency = write_taken - write_first;
+    exercised = 1'b0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      full_reset();
+      configure();
+      start_run();
+      set_at = run_start + done_after;
+      write_at(STATUS, ST_DONE, set_at + offset - latency);
+      wait_until_edge(set_at + 16);
+      read_reg(STATUS, status);
+      $display("%s: W1C aimed at DONE%s, taken at DONE%s: STATUS %h, irq rose at DONE%s%s", part,
+               signed_text(offset), signed_text(write_taken - set_at), status, signed_text(irq_rise - set_at),
+               irq_fall > irq_rise ? {" and fell at DONE", signed_text(irq_fall - set_at)} : " and stays high");
+      if (irq_rise != set_at + 1)
+        fail($sformatf("irq rose at edge %0d, expected %0d as in the reference run", irq_rise, set_at + 1));
+      if (write_taken <= set_at) begin
+        if ((status & ST_RUN) != ST_DONE)
+          fail($sformatf("STATUS %h after a W1C of DONE taken %0d edges from the edge that set it, expected DONE kept",
+                         status, write_taken - set_at));
+        if (!irq || irq_fall > irq_rise)
+          fail($sformatf("irq fell at edge %0d with DONE kept, expected it to stay high", irq_fall));
+      end else begin
+        if ((status & ST_RUN) != 0)
+          fail($sformatf("STATUS %h after a W1C of DONE taken %0d edges after the edge that set it, expected 0",
+                         status, write_taken - set_at));
+        if (irq)
+          fail("irq still high after DONE was cleared");
+      end
+      if (write_taken == set_at)
+        exercised = 1'b1;
+      check_packet($sformatf("run with the W1C aimed at DONE%s", signed_text(offset)));
+    end
+    if (!exercised)
+      fail("unexercised: no W1C of DONE was taken on the edge that set DONE");
+  endtask
+
+  // The same for ABORTED, set by a core reset of minimum length, with the reset asserted on either phase of
+  // axi_clk. On revision 3 irq must rise once the core leaves reset and stay high while ABORTED is kept.
+  localparam longint ABORT_AFTER = 1000;
+
+  task automatic test_aborted_w1c();
+    longint set_at, latency, aborted_after, reset_edge, reset_end, deadline;
+    bit exercised;
+    logic [31:0] status;
+    begin_part("ABORTED set under W1C");
+    for (int phase = 0; phase < 2; phase++) begin
+      full_reset();
+      configure();
+      start_run();
+      latency = write_taken - write_first;
+      reset_edge = 2 * (run_start + ABORT_AFTER) - 1 + phase;
+      core_pulse(reset_edge, 8);
+      deadline = axi_edge + 2 * ABORT_AFTER;
+      while (!dut.u_regs.aborted) begin
+        next_edge();
+        if (axi_edge > deadline)
+          fail("reference run: ABORTED not set by the core reset");
+      end
+      aborted_after = axi_edge - run_start;
+      wait_axi(64);
+      check_aborted_run("reference run");
+      if (irq != abort_irq)
+        fail($sformatf("irq %b after the aborted reference run, expected %b", irq, abort_irq));
+      $display("%s: core reset from core edge %0d of the run sets ABORTED %0d axi edges after the START write", part,
+               reset_edge - 2 * run_start + 1, aborted_after);
+
+      exercised = 1'b0;
+      for (int offset = -3; offset <= 3; offset++) begin
+        full_reset();
+        configure();
+        start_run();
+        set_at = run_start + aborted_after;
+        reset_edge = 2 * (run_start + ABORT_AFTER) - 1 + phase;
+        reset_end = (reset_edge + 8) / 2 + 1;
+        core_pulse(reset_edge, 8);
+        write_at(STATUS, ST_ABORTED, set_at + offset - latency);
+        wait_until_edge(set_at + 64);
+        read_reg(STATUS, status);
+        $display("%s: phase %0d, W1C aimed at ABORTED%s, taken at ABORTED%s: STATUS %h, irq %b", part, phase,
+                 signed_text(offset), signed_text(write_taken - set_at), status, irq);
+        if (write_taken <= set_at) begin
+          if ((status & ST_RUN) != ST_ABORTED)
+            fail($sformatf("STATUS %h after a W1C of ABORTED taken %0d edges from the edge that set it, expected ABORTED kept",
+                           status, write_taken - set_at));
+          if (abort_irq && (!irq || irq_fall > irq_rise))
+            fail($sformatf("irq %b (rose at edge %0d, fell at %0d) with ABORTED kept and ABORT_IRQ_ENABLE set, expected high since the core left reset",
+                           irq, irq_rise, irq_fall));
+          if (abort_irq && irq_rise <= reset_end)
+            fail($sformatf("irq rose at edge %0d while the core reset still held the port", irq_rise));
+          if (!abort_irq && irq_rise >= 0)
+            fail($sformatf("irq rose at edge %0d on an aborted run without the abort interrupt", irq_rise));
+        end else begin
+          if ((status & ST_RUN) != 0)
+            fail($sformatf("STATUS %h after a W1C of ABORTED taken %0d edges after the edge that set it, expected 0",
+                           status, write_taken - set_at));
+          if (irq)
+            fail("irq high after ABORTED was cleared");
+        end
+        if (write_taken == set_at)
+          exercised = 1'b1;
+        if (beats.size() != 0)
+          fail($sformatf("%0d candidate beats after an aborted run, expected none", beats.size()));
+      end
+      if (!exercised)
+        fail($sformatf("unexercised: no W1C of ABORTED was taken on the edge that set ABORTED (phase %0d)", phase));
+    end
+  endtask
+
+  // A core reset pulse of one or two core edges during the peak search and before it, on four consecutive core
+  // edges for each distance, since the peak scan reads the banks on one core edge in four. The run may end
+  // either way, and the next run must be whole.
+  task automatic test_short_reset();
+    longint distances[3] = '{125, 585, 2925};
+    longint done_edge, first;
+    int done_runs, aborted_runs;
+    logic [31:0] status;
+    string what;
+    begin_part($sformatf("short core reset of %0d core edges", pulse));
+    reference_run();
+    done_runs = 0;
+    aborted_runs = 0;
+    foreach (distances[i])
+      for (int shift = 0; shift < 4; shift++) begin
+        full_reset();
+        configure();
+        start_run();
+        done_edge = 2 * (run_start + done_after) - 1;
+        first = done_edge - distances[i] + shift;
+        core_pulse(first, pulse);
+        what = $sformatf("run with core_rst_n low from core edge %0d of the run, %0d before DONE",
+                         first - 2 * run_start + 1, done_edge - first);
+        wait_run_end(status);
+        if ((status & ST_RUN) == ST_DONE) begin
+          done_runs++;
+          check_done_run(what);
+        end else if ((status & ST_RUN) == ST_ABORTED) begin
+          aborted_runs++;
+          check_aborted_run(what);
+        end else
+          fail($sformatf("%s: STATUS %h, expected DONE alone or ABORTED alone", what, status));
+        $display("%s: %s ended %s", part, what, (status & ST_DONE) ? "DONE" : "ABORTED");
+        write_reg(STATUS, ST_DONE | ST_ABORTED);
+        read_expect(STATUS, 0, ST_RUN, {what, ": STATUS after the W1C"});
+
+        start_run();
+        wait_run_end(status);
+        check_done_run({"next run after the ", what});
+        write_reg(STATUS, ST_DONE);
+      end
+    $display("%s: %0d runs ended DONE and %0d ABORTED, and the run after each was DONE with its candidates and packet",
+             part, done_runs, aborted_runs);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test
+  // ---------------------------------------------------------------------------
+
+  bit test_go = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("abort_irq=%d", abort_irq));
+    void'($value$plusargs("pulse=%d", pulse));
+    run_control = abort_irq ? IRQ_ENABLE | ABORT_IRQ_ENABLE : IRQ_ENABLE;
+    $display("nsss_port_tb: test %s, seed %0d, core_clk %.5f ns, %0d lanes, case %s, irq on ABORTED %s", test_name,
+             seed, period_ns, LANES, case_name, abort_irq ? "expected" : "not expected");
+    if (!(test_name inside {"write_withdrawn_idle", "write_withdrawn_busy", "read_withdrawn_busy", "random_master",
+                            "done_w1c", "aborted_w1c", "short_reset"}))
+      fail($sformatf("unknown test '%s'", test_name));
+    if (pulse < 1 || pulse > 2)
+      fail($sformatf("pulse of %0d core edges, expected 1 or 2", pulse));
+    load_case();
+    test_go = 1'b1;
+  end
+
+  task automatic finish_test();
+    wait_axi(8);
+    check_port_drained();
+    $display("nsss_port_tb: %s done after %0d core cycles", test_name, core_cycle);
+    $display("PORT TEST PASS");
+    $finish;
+  endtask
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "write_withdrawn_idle": begin test_port("write withdrawn on an idle port");     finish_test(); end
+      "write_withdrawn_busy": begin test_port("write withdrawn behind a response");   finish_test(); end
+      "read_withdrawn_busy":  begin test_port("read withdrawn behind a response");    finish_test(); end
+      "random_master":        begin test_port("random master");                       finish_test(); end
+      default: ;
+    endcase
+  end
+  initial begin wait (test_go); if (test_name == "done_w1c")    begin test_done_w1c();    finish_test(); end end
+  initial begin wait (test_go); if (test_name == "aborted_w1c") begin test_aborted_w1c(); finish_test(); end end
+  initial begin wait (test_go); if (test_name == "short_reset") begin test_short_reset(); finish_test(); end end
+
+endmodule
