@@ -540,12 +540,14 @@ register file against the interface description and AXI4.
      - The port test's W1C sweeps over the edge that sets ``DONE`` and
        ``ABORTED``
    * - D3
-     - A core reset of one or two ``core_clk`` cycles during the peak search
-       fired the control's hold-gate assertion. The control leaves reset a
+     - A core reset of one ``core_clk`` cycle during the peak search fired
+       the control's hold-gate assertion. The control leaves reset a
        cycle before the peak unit, whose stale read request reached the
        read port. The simulation stops on legal input, while the ports are
        right.
      - moderate
      - The control ignores the back end's read request and registered flags
        while the datapath reset is high.
-     - The port test's short-reset runs at 3 and 5 lanes, revisions 1 and 3
+     - The port test's short-reset runs at 3 and 5 lanes, revisions 1 and
+       3. Its one-edge runs fail on the RTL before the fix, and its two-edge
+       runs did not

@@ -462,7 +462,7 @@ module nsss_port_tb;
   endtask
 
   // One engine per direction keeps Verilator from inlining a whole transfer at every call site. A write offers
-  // AW and W together, on the edge write_offer or the next one, and drops each valid after its own handshake.
+  // AW and W together on the edge write_offer (0 for the next edge) and drops each valid after its handshake.
   logic [7:0]  write_addr = '0;
   logic [31:0] write_data = '0;
   longint      write_offer = 0;
@@ -706,7 +706,7 @@ module nsss_port_tb;
     done_after = axi_edge - run_start;
     wait_axi(4);
     check_done_run("reference run");
-    $display("%s: reference run sets DONE %0d axi edges after the START write (core edge %0d of the run)", part,
+    $display("%s: reference run sets DONE %0d axi edges (%0d core edges) after the START write", part,
              done_after, 2 * done_after);
   endtask
 
@@ -1214,7 +1214,7 @@ module nsss_port_tb;
     longint done_edge, first;
     int done_runs, aborted_runs;
     logic [31:0] status;
-    string what;
+    string what, outcome;
     begin_part($sformatf("short core reset of %0d core edges", pulse));
     reference_run();
     done_runs = 0;
@@ -1232,13 +1232,15 @@ module nsss_port_tb;
         wait_run_end(status);
         if ((status & ST_RUN) == ST_DONE) begin
           done_runs++;
+          outcome = "DONE";
           check_done_run(what);
         end else if ((status & ST_RUN) == ST_ABORTED) begin
           aborted_runs++;
+          outcome = "ABORTED";
           check_aborted_run(what);
         end else
           fail($sformatf("%s: STATUS %h, expected DONE alone or ABORTED alone", what, status));
-        $display("%s: %s ended %s", part, what, (status & ST_DONE) ? "DONE" : "ABORTED");
+        $display("%s: %s ended %s", part, what, outcome);
         write_reg(STATUS, ST_DONE | ST_ABORTED);
         read_expect(STATUS, 0, ST_RUN, {what, ": STATUS after the W1C"});
 
@@ -1258,7 +1260,9 @@ module nsss_port_tb;
   bit test_go = 1'b0;
 
   initial begin
+    string abort_term;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("case_dir=%s", case_dir));
@@ -1266,8 +1270,11 @@ module nsss_port_tb;
     void'($value$plusargs("abort_irq=%d", abort_irq));
     void'($value$plusargs("pulse=%d", pulse));
     run_control = abort_irq ? IRQ_ENABLE | ABORT_IRQ_ENABLE : IRQ_ENABLE;
+    abort_term = "not expected";
+    if (abort_irq)
+      abort_term = "expected";
     $display("nsss_port_tb: test %s, seed %0d, core_clk %.5f ns, %0d lanes, case %s, irq on ABORTED %s", test_name,
-             seed, period_ns, LANES, case_name, abort_irq ? "expected" : "not expected");
+             seed, period_ns, LANES, case_name, abort_term);
     if (!(test_name inside {"write_withdrawn_idle", "write_withdrawn_busy", "read_withdrawn_busy", "random_master",
                             "done_w1c", "aborted_w1c", "short_reset"}))
       fail($sformatf("unknown test '%s'", test_name));

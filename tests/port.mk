@@ -21,8 +21,9 @@ PORT_VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 # A build named lanesN sets the lane count through the testbench's defparam, as the bench's lane builds do
 define port_test_build
-	mkdir -p $(@D)
-	$(VERILATOR) $(PORT_VFLAGS) $(if $(filter lanes%,$*),+define+NSSS_NUM_LANES=$(patsubst lanes%,%,$*)) \
+	@mkdir -p $(@D)
+	@echo "port-test: building $(@D)"
+	@$(VERILATOR) $(PORT_VFLAGS) $(if $(filter lanes%,$*),+define+NSSS_NUM_LANES=$(patsubst lanes%,%,$*)) \
 	  -Mdir $(@D) $(1) $(BENCH_MODELS) tb/nsss_port_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; echo "PORT TEST FAIL: build $(@D): Verilator failed, see $(@D)/build.log"; exit 1; }
 endef
@@ -39,10 +40,11 @@ $(PORT_TEST_DIR)/rev3/%/Vnsss_port_tb: $(PORT_R3_RTL_FILES) $(BENCH_MODELS) tb/n
 # Verilator's closing report. A run that stops without a verdict (an assertion of the RTL, a time-out)
 # fails with the part it was in.
 define port_test_runs
-	@failures=0; first=""; \
+	@failures=0; total=0; first=""; \
 	for build in $(2); do \
 	  for run in $(PORT_RUNS); do \
 	    log=$(1)/$$build/$$run.log; \
+	    total=$$((total + 1)); \
 	    start=$$(date +%s); \
 	    timeout $(PORT_TEST_TIMEOUT) $(1)/$$build/Vnsss_port_tb $$(echo "+$$run" | sed 's/,/ +/g') \
 	      +period_ns=$(3) $(4) > $$log 2>&1; \
@@ -58,7 +60,7 @@ define port_test_runs
 	      part=$$(sed -n 's/^part \(.*\), axi edge .*/\1/p' $$log | tail -n 1); \
 	      stop=$$(grep -m 1 -E '%(Fatal|Error)' $$log); \
 	      if [ $$status -eq 124 ]; then stop="time-out after $(PORT_TEST_TIMEOUT) s"; fi; \
-	      verdict="PORT TEST FAIL: $${part:-start}: stopped without a verdict, $${stop:-exit status $$status}"; \
+	      verdict="PORT TEST FAIL: $${part:-part unknown}: stopped without a verdict, $${stop:-exit status $$status}"; \
 	    fi; \
 	    echo "port-test: $$build $$run failed in $$seconds s, log $$log"; \
 	    echo "$$verdict"; \
@@ -66,7 +68,7 @@ define port_test_runs
 	    if [ -z "$$first" ]; then first="$$build $$run: $${verdict#PORT TEST FAIL: }"; fi; \
 	  done; \
 	done; \
-	if [ $$failures -ne 0 ]; then echo "PORT TEST FAIL: $$first ($$failures runs failed)"; exit 1; fi; \
+	if [ $$failures -ne 0 ]; then echo "PORT TEST FAIL: $$first ($$failures of $$total runs failed)"; exit 1; fi; \
 	echo "PORT TEST PASS"
 endef
 
