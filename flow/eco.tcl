@@ -516,7 +516,8 @@ proc delay_launch_branches {target round_tag} {
         puts [format "hold branch: left %s, %.1f ps of hold, setup %.1f ps" $name [expr {$slack * 1e12}] $setup]
         continue
       }
-      set net [get_nets -of_objects $launch]
+      # The load sits on the launch net, which a port's pin does not name
+      set net [get_nets -of_objects $load]
       incr inserted
       insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $load] \
         -buffer_name ${round_tag}_hold_branch_$inserted -net_name ${round_tag}_hold_branch_${inserted}_net
