@@ -35,8 +35,8 @@ sdc = ["constraints/shift.sdc"]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6", "V7"]
-except = ["spare_c6_sdfh", "u_regs.abort_irq_enable$_SDFFE_PP0P_", "_081718_", "_081719_", "_082164_"]
-reason = "revision 3 is a change of function by metal only on revision 2: spare cells are rewired on M1 to M4; the renamed spare flip-flop and the three patch inputs that revision 2 wires on M5 are excepted"
+except = ["spare_c6_sdfh", "u_regs.abort_irq_enable$_SDFFE_PP0P_", "_080729_", "_081125_"]
+reason = "revision 3 is a change of function by metal only on revision 2: spare cells are rewired on M1 to M4; the renamed spare flip-flop and the two patch inputs that revision 2 wires on M5 are excepted"
 
 # Standard-cell energy per core cycle on the workload, in pJ, no higher than
 # release 1.2's figure from run r25 of 77a5e84, rounded up in the last place
