@@ -263,3 +263,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router)
      - 45 of 65 spare flip-flops gated; 32 clock gates in two levels
+   * - r28 (release 1.3 with the register port repairs, make release at 10 threads on a clean clone, then make handoff)
+     - c8705ed (revision 3's frozen exceptions from 65cc697)
+     - GDS and hand-off views of revisions 1, 2 and 3; SIGNOFF FAIL nsss (record), nsss-eco (goals: hold reserve, record), nsss-r3 (routing, record)
+     - revision 1 +11.2 / 0 (sign-off); revisions 2 and 3 +8.6 / 0 at 868.05 ps
+     - +0.4 (revision 1), +0.65 (revision 2), +0.74 (revision 3) at FF
+     - -1.4, 1 endpoint (revision 1, own figures on sign-off's SPEF)
+     - 0
+     - 0 (router); sign-off's routing check: 1 corner-spacing violation on M4 in revision 3
+     - wait 0.032 of active (own check, all three); core_clk arrival spread 87.6 ps at SS (own clock report fails)

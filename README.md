@@ -32,9 +32,17 @@ final databases are byte for byte those of runs r23 and r24
 (`runs/r23_gated_signoff.rst`, `runs/r24_release.rst`). The released
 databases and views are r25's, from the build host.
 
-Release 1.3 (the clock tree above the gates, in the wait) is in work and
-**not signed off**: its RTL, checks and documents are in the commits after
-42b4f6d, but no `make release` of it has run (section "What is closed and
+Release 1.3 (the clock tree above the gates in the wait, and the register
+port repairs) is built but **not signed off**. Release run r28 (`make
+release NUM_THREADS=10` of c8705ed, `runs/r28_release13.rst`) brought the
+standard cells' wait power to 0.032 of active (1.37 mW, against release
+1.2's 0.078 and 3.41 mW). Revision 1 passed every sign-off check but the
+record, which still held release 1.2's figures. Revision 2 missed that and
+the 5 ps hold reserve (+0.65 ps at FF), and revision 3 missed the record
+and had one corner-spacing violation on M4 beside a net that its metal
+change rerouted. The own clock report misses release 1.1's arrival-spread
+limits. The record now holds r28's figures, and 072d053 mends the hold step that fell short, but
+no release run has compared with them yet (section "What is closed and
 what is open"). Release 1.2 stays the signed-off release.
 
 Release 1.1 (commit d9b70b7, run r19, `runs/r19_release.rst`) is the
@@ -63,6 +71,34 @@ longer than that of the development build r17, and its detailed route
 parted from r17's.
 
 ## Targets and results
+
+Release 1.3's figures are from release run r28 of c8705ed on the build
+host (`runs/r28_release13.rst`): sign-off's at the release bars and the own
+checks'. None of the three revisions is signed off, for the reasons in the
+last rows. Every figure that touches an SRAM rests on its typical-only
+view, so it is an estimate.
+
+| target | specification | revision 1 (904.22 ps), r28 | revision 2 (868.05 ps), r28 | revision 3 (868.05 ps), r28 |
+|---|---|---|---|---|
+| setup at SS, OCV, extracted | no violation | +11.2 ps | +8.6 ps (reserve 5 ps) | +8.6 ps |
+| hold at SS, TT and FF, both modes | no violation | +0.4 ps (FF) | +0.65 ps (FF), **under the 5 ps reserve** | +0.74 ps (FF) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over |
+| clock slew, every tree pin including the gates | 60 ps at every corner (plan) | 58.1 ps at SS over 14,995 pins | 58.1 ps at SS | 58.1 ps at SS |
+| register arrival spread, `core_clk` / `axi_clk` | release 1.1's, 62 / 70 ps at SS, 37 / 44 ps at FF | **87.6 / 71.0 ps SS, 46.1 / 46.0 ps FF** | **87.6 / 71.0 ps SS** | **87.6 / 71.0 ps SS** |
+| skew between the clocks | 30 ps (plan) | 11.3 ps SS, 6.8 ps FF | 11.9 ps SS | 11.7 ps SS |
+| port-register skew (own report, `scan_in` counted in functional mode) | 30 ps | **37.3 ps** `core_clk`, 12.1 ps `axi_clk` | **37.2 ps**, 12.1 ps | **37.2 ps**, 12.1 ps |
+| throughput per occurrence | 23,520 cycles | 22,923 cycles | 22,923 cycles | 22,923 cycles |
+| size | about 50,000 cells, until trial synthesis | 88,575 cells after synthesis, 90,677 placed with 910 spares and 32 clock gates | 90,679 placed | 88,692 after synthesis of its RTL; the placed cells of revision 2 |
+| outline | frozen die at most 35,852 um2 | 35,851.4 um2 die, 56.8% | same | same |
+| SLVT share | at most 25% | 12.7% | 12.7% | 12.7% |
+| static IR drop | under 3% per rail | 2.02% VDD, 1.52% VSS | 2.08% VDD, 1.57% VSS | 2.08% VDD, 1.57% VSS |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass; **routing: 1 corner-spacing violation on M4** |
+| power on the workload (TT) | | 76.33 mW | 78.62 mW | 78.62 mW |
+| standard-cell energy per core cycle on the workload | release 1.3: not above release 1.2's | 38.199 pJ (r25: 39.090) | 38.184 pJ (r25: 39.075) | 38.185 pJ (r25: 39.076) |
+| standard-cell power, active / wait / idle after DONE / idle after reset (own check) | release 1.3: wait and idle at most 0.05 of active | 42.73 / 1.37 / 1.36 / 1.36 mW (0.032, 0.032, 0.032) | 44.50 / 1.42 / 1.40 / 1.40 mW (0.032, 0.032, 0.032) | 44.50 / 1.42 / 1.40 / 1.40 mW (0.032, 0.032, 0.032) |
+| mutants, all and control | bars 85% and 70% | 26 of 30, 15 of 20 | 27 of 30, 15 of 20 | 26 of 30, 15 of 20 |
+| changes | ECO: at most 4% of revision 1's cells, 3 rounds | | 8 in 2 rounds (6 resized, 2 added) | 37 spare gates, 1 spare flip-flop, 76 nets, metal only (M1 to M5, V1 to V4) |
+| sign-off at the release bars | SIGNOFF PASS | FAIL: record only (release 1.2's figures) | FAIL: goals (hold reserve), record | FAIL: routing, record |
 
 Release 1.2's figures are from release run r25 at commit 77a5e84 on the
 build host (`runs/r25_release.rst`): sign-off's at the release bars and
@@ -150,7 +186,8 @@ small ungated branch sees an edge: a trunk gate on each clock above every
 unit gate, hold gates for the control's and the register file's registers
 that hold through the wait, and most spare flip-flops on the gated branch
 of the unit around them (specification and plan, "Clock gating" and "Spare
-cells"; design review findings H1 to H5).
+cells"; design review findings H1 to H5). It also carries three repairs of
+the register port and the control (design review D1 to D3).
 
 Closed, at the commits after 42b4f6d:
 
@@ -184,28 +221,90 @@ Closed, at the commits after 42b4f6d:
 - The energy goals at release 1.2's figures (r25) in all three
   configurations.
 
-Open:
+- The register port repairs (c8705ed). A write channel that transfers
+  alone after a withdrawn request is held until the other arrives, instead
+  of being lost with the channel hung; a read returns the register at the
+  address that transferred with it, as the registers stand after its
+  handshake edge; a W1C of `DONE` or `ABORTED` leaves the bit set when the
+  hardware sets it on the write's handshake edge or the next; and the
+  control ignores the back end's flags and the peak unit's read request
+  until the back end leaves reset, so a one-cycle core reset in the peak
+  search no longer fires the control's hold-gate assertion. Revision 3's
+  patch is rebased onto the repaired file, so all three revisions carry
+  them. The interface description states the new rules
+  (`doc/interface.rst`, "Handshakes of the register file" and "Register
+  file").
+- The directed port test (`tb/nsss_port_tb.sv`, `make port-test`,
+  `port-test-r3`, in `make ci`): writes withdrawn on an idle port and
+  behind a held response followed by a W offered alone, a read withdrawn
+  behind a held response followed by a read on the stale ready, a random
+  master that withdraws requests, W1C sweeps over the edge that sets `DONE`
+  and `ABORTED`, and core resets of one and two cycles before `DONE`, at 3
+  and 5 lanes and on revision 3. All 27 runs pass on the repaired RTL. On
+  the RTL before the repairs (8b868c9) every run fails except the two-cycle
+  resets, which the back end's later release already covered.
+- The interface description's open points: the interrupt's timing after a
+  write, the response timing, the range rule on the whole 32-bit value,
+  the abort term's edge in revision 3, the `BUSY` that a request on the
+  edge that ends a run finds, samples between subframes, `STATUS` after an
+  axi reset, and when `DROPPED` and `PROGRESS` clear.
+- Release run r28 (`runs/r28_release13.rst`): the wait is 0.032 of active
+  on revision 1 (1.37 of 42.73 mW), inside the one-twentieth bar, with
+  0.66 mW left in the tree above the gates. The 16 hold misses of r27 did
+  not come back. Revision 1 passed every sign-off check but the record;
+  the gate test on the netlist, the hold report across the branches
+  (8.9 ps at worst against the 5 ps reserve), clock polarity, scan shift,
+  four-state and figures passed on all three revisions, and `make
+  handoff` wrote and read back the views of all three (rc 0). Revision 3's frozen
+  exceptions name this base's patch inputs (65cc697), and its frozen check
+  passed. CI (`.ci/run` at 4 threads) passed on 65cc697.
+- `runs/signoff.csv` holds r28's figures for the three configurations,
+  written by `signoff run --only ... --record` on r28's layouts where they
+  moved by more than 2%.
 
-- No layout of release 1.3 has been signed off. Development run r27
-  (`make signoff` of 1f96d9b, `runs/r27_two_level_development.rst`)
-  reached the finish with 0 route violations. Its first start showed the
-  trunk enable 99 ps short at 868.05 ps as a plain OR, which 1f96d9b
-  mends with a registered OR and the terms from outside the trunk.
-  Revision 1's sign-off then passed every check that ended, the goals
-  (energy at most release 1.2's) among them, except slack: hold at FF
-  misses by up to 7.2 ps on paths from `core_clk` into the register
-  file's hold branch (for example `u_peak.candidate[114]` to
-  `u_regs.candidate[114]`) and at one input port. The closure read +4.3 ps
-  of setup at 868.05 ps, under the 5 ps reserve.
-- Not measured yet on a layout of release 1.3: the wait and idle at one
-  twentieth of active, the clock slew margin of 55 ps, spread and skew,
-  the hold report across the branches, the gate test on the final
-  netlists, revisions 2 and 3 and revision 3's mask set on the new base.
-- Revision 3's `[frozen]` exceptions in `signoff/nsss_r3.toml` name
-  instances of release 1.2's netlist and need the names of the new one.
+No ECO or metal-change script became unused with the repairs: the closure,
+the ECO rounds and revision 3's metal change all run on the new layout.
+
+Open (`signoff/pending` lists each):
+
+- No release 1.3 layout is signed off. In r28 the record check failed on
+  all three revisions, since `runs/signoff.csv` still held release 1.2's
+  figures (cell energy 38.2 against 39.1 pJ, wire length and setup slack).
+  The record now holds r28's figures, but no release sign-off has compared
+  with them.
+- Revision 2 keeps +0.65 ps of hold at FF, under its 5 ps reserve goal. The
+  ECO rounds' delay-cell step after the hold repair stopped on STA-2204 at
+  its first port path (`s_axis_tdata`), because the net of an input port's
+  pin came back empty. 072d053 takes the net from the load pin; on r28's
+  closure database the fixed step took hold from +1.4 to +3.2 ps at a 3 ps
+  target. It has not run in a full build.
+- Revision 3 has one corner-spacing violation on M4 between `_080737_`, a
+  net that its metal change rerouted, and `_079698_`, which the metal route
+  held as special wiring beyond its 5 um margin. This is the weakness of
+  the metal route listed under release 1.1, now met.
+- The own clock report fails on all three revisions: `core_clk`'s register
+  arrival spread is 87.6 ps at SS and 46.1 ps at FF against release 1.1's
+  62 and 37 ps, `axi_clk`'s 71.0 and 46.0 ps against 70 and 44 ps, and the
+  port-register skew of `core_clk` in functional mode is 37.3 ps against
+  30 ps, between `u_fft.bin_index[0][6]` (the first register of a scan
+  chain, on the FFT's gated branch) and the mean. Sign-off's own port-skew
+  check passes (34.6 ps at most 45.2 ps in functional mode, at SS). The
+  spread comes from registers below two gates beside ungated ones; why the
+  tree stage's balance falls short on the routed layout was not traced.
+- The register arrivals sit about 60 ps later than in release 1.2, since a
+  gated register passes two gates.
 
 Weaknesses found and left:
 
+- The port test's two-cycle core resets do not fail on the RTL before the
+  repairs, because a two-cycle reset already holds the peak unit in reset
+  when the control leaves it; only the one-cycle runs show that defect.
+  The random master never writes `CONTROL` or `ENERGY_ADDR`, since after a
+  withdrawal any W may pair with any AW and could start a run, and a write
+  with one channel held comes up only 2 to 12 times in 400.
+- Revision 1's hold at FF is +0.4 ps on sign-off's extraction (the sample
+  inputs `s_axis_tdata` to `u_input.pin_data`), so revision 1 keeps no
+  reserve for a later change by metal either.
 - The directed gate test does not see a narrower fault of the handshake
   term (an exclusive OR turned into "request and not answer"), since the
   control's READBACK state and any register write keep the gates open over
@@ -419,7 +518,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the directed gate test on the RTL of revisions 1 and 3 and its fault self-test, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the clock polarity check and its failing self-test on the global placement, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only design,bench` of revision 3, the directed gate test on the RTL of revisions 1 and 3 and its fault self-test, the directed port test on the RTL of revisions 1 (3 and 5 lanes) and 3, the flow through global placement with its checks and their failing self-test, the spare check's failing self-test, the clock polarity check and its failing self-test on the global placement, the feed-point check and its failing self-test, and `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS at 10 threads, then two branches side by side: `signoff run --record` of revision 1 with its own checks, and ECO rounds 1 and 2, revision 3 by metal only, and the sign-offs (5 threads each) and own checks of revisions 2 and 3 side by side; then revision 3's record and the stage digests |
 | `make release` | `make signoff` with `--release` on the three sign-offs, whose record check reads the committed `runs/signoff.csv` |
 | `make bench`, `bench-lanes`, `xcheck` | the bench runs in Verilator, the bench at 3 and 5 lanes, the four-state reset check in Icarus |
@@ -431,6 +530,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make clock-polarity`, `clock-polarity-selftest` | every clock gate, flip-flop and SRAM clock pin of a database (`POLARITY_ODB=`, by default `6_final.odb`) must reach `core_clk` or `axi_clk` through buffers and gate outputs only, with no inverter, tie or falling-edge flip-flop; the self-test inserts an inverter before a gate's clock, ties a spare's clock and swaps in a falling-edge flip-flop, and each copy must fail (`eco-clock-polarity`, `r3-clock-polarity` for revisions 2 and 3) |
 | `make wait_power`, `eco-wait-power`, `r3-wait-power`, `wait-power-selftest` | standard-cell power of a revision's final layout in a busy occurrence, a wait and idle, split by part, against the one-twentieth target; the self-tests offer a subframe in the wait, which the state check must refuse, and drop one part of the split |
 | `make gate-test`, `gate-test-r3`, `gate-test-selftest`, `gate-test-netlist` | the directed test of the trunk and hold gates on the RTL of revisions 1 and 3, its two fault patches, and the test on a final netlist (`eco-`, `r3-gate-test-netlist` for revisions 2 and 3) |
+| `make port-test`, `port-test-r3` | the directed test of the register port's withdrawn requests, W1C against a hardware set and short core resets, on the RTL of revision 1 at 3 and 5 lanes and of revision 3, with the RTL's assertions on |
 | `make branch_hold`, `branch-hold-selftest` | worst hold at FF in both modes from ungated to gated registers, back, and into `irq`, against the 5 ps reserve (`eco-`, `r3-branch-hold`) |
 | `make power-sources`, `power-sources-write` | check that both sign-off configurations hold the feed points that the grid stage generates, or copy them in |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, functional and shift), netlists, SPEF and standalone SDC of every revision (`handoff-rev1`, `-rev2`, `-rev3`), each read back by a tool |
