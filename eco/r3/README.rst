@@ -172,20 +172,28 @@ wiring, a wire moved on a net of the renamed register, the register moved,
 an excepted net with a wire on M6 and a net of the change with a wire on
 M5) and with ``_079598_`` left out of the exceptions.
 
-On the gated base of release 1.2 (run r23) the edit takes the spare
-flip-flop of cluster 6, ``spare_c6_sdfh``, and the comparison reports 35
-nets rewired, 36 new nets, three nets of the renamed register's pins
-(``clknet_leaf_9_axi_clk_regs``, ``_082034_`` and ``net11060``), and three
-excepted nets (``_081718_``, ``_081719_`` and ``_082164_``) that lose three
-M5 segments and seven VIA45 vias between them. The mask set therefore
-stays at M1 to M5 with V1 to V4.
+On the base of release 1.3 (run r28) the edit takes the spare flip-flop
+of cluster 6, ``spare_c6_sdfh``, and 37 spare gates, and the comparison
+reports 39 nets rewired, 37 new nets, three nets of the renamed register's
+pins, and two excepted nets (``_080729_`` and ``_081125_``) that lose one
+M5 segment and two VIA45 vias each. The mask set therefore stays at M1 to
+M5 with V1 to V4.
 
 Status
 ------
 
+In release run r28 (``runs/r28_release13.rst``) of release 1.3 the
+route was clean at its second attempt, and with the names above (commit
+65cc697) the comparison and the frozen check passed. Its sign-off failed
+on the record, which held release 1.2's figures, and on one
+corner-spacing violation on M4 between ``_080737_``, a net of the change,
+and ``_079698_``, which lay beyond the 5 um within which the route holds
+nets as fixed wiring. Revision 3 of release 1.3 is therefore not signed
+off. Its record is ``runs/r28_r3_record.txt``.
+
 In release 1.2, run r23 built revision 3 on the gated base, and its
 sign-off passed every check but the frozen one, which failed on release
-1.1's exceptions. With the names above (commit ab18aed) the frozen check
+1.1's exceptions. With that base's names (commit ab18aed) the frozen check
 and the comparison pass on r23's layouts. In release run r24 of that
 commit the route was clean at its first attempt and the layout was r23's
 byte for byte. Its sign-off there was killed for memory, and repeated on
