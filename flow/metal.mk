@@ -41,8 +41,9 @@ $(R3_DIR)/patch.txt: $(R3_DIR)/patch_mapped.v $(R3_DIR)/patch.json
 	  --out $@,patch_instructions)
 
 # Edit and route, up to four times. A spare whose pin the held wires block
-# shows as a violation that the router's passes cannot clear, and the next
-# edit leaves that spare out (metal_avoid.txt).
+# shows as a violation that the router's passes cannot clear, or that the
+# check against the base layout (flow/metal_drc.tcl) finds after the splice,
+# and the next edit leaves that spare out (metal_avoid.txt).
 R3_LAYERS ?= M2-M4
 R3_ROUTE_PASSES ?= 12
 R3_ATTEMPTS ?= 4
@@ -52,13 +53,14 @@ r3_edit = env METAL_BASE=$(R3_BASE)/6_final.odb METAL_SPARES=$(SPARE_LIST) METAL
   METAL_NETS=$(R3_DIR)/metal_nets.txt METAL_CHAINS_IN=$(R3_REVISION1)/scan_chains.txt \
   METAL_CHAINS_OUT=$(R3_DIR)/scan_chains.txt $(OPENROAD) -no_init -exit flow/metal_edit.tcl
 
-r3_route = env BUILD_DIR=$(R3_DIR) METAL_INPUT=$(R3_DIR)/r3_patch.odb METAL_NETS=$(R3_DIR)/metal_nets.txt \
+r3_route = env BUILD_DIR=$(R3_DIR) METAL_BASE=$(R3_BASE)/6_final.odb METAL_INPUT=$(R3_DIR)/r3_patch.odb \
+  METAL_NETS=$(R3_DIR)/metal_nets.txt \
   METAL_LAYERS=$(R3_LAYERS) METAL_ROUTE_PASSES=$(R3_ROUTE_PASSES) PYTHON=$(PYTHON) \
   $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/metal_route.tcl
 
 $(R3_DIR)/metal_route.odb: $(R3_DIR)/patch.txt $(R3_BASE)/6_final.odb flow/metal_edit.tcl flow/metal_route.tcl \
-    scripts/metal_def.py
-	rm -f $@ $(R3_DIR)/metal_route.def $(R3_DIR)/metal_avoid.txt
+    flow/metal_drc.tcl scripts/metal_def.py
+	rm -f $@ $(R3_DIR)/metal_route_unchecked.odb $(R3_DIR)/metal_route.def $(R3_DIR)/metal_avoid.txt
 	@touch $(R3_DIR)/metal_avoid.txt
 	@for attempt in $$(seq 1 $(R3_ATTEMPTS)); do \
 	  start=$$(date +%s); \

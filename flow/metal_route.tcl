@@ -169,7 +169,8 @@ foreach name $names {
 }
 puts "Antenna check of the nets of the change: $antenna_nets violating"
 
-write_db $metal_dir/metal_route.odb
+# The database becomes metal_route.odb only once the checks below pass
+write_db $metal_dir/metal_route_unchecked.odb
 write_def $metal_dir/metal_route.def
 
 # Layer and via numbering could differ between the two databases, so the
@@ -177,7 +178,24 @@ write_def $metal_dir/metal_route.def
 if {[catch {exec cmp $metal_dir/metal_route.def $metal_dir/metal_spliced.def} message]} {
   error "metal_route.def differs from the spliced DEF: $message"
 }
-puts "metal_route.odb and metal_route.def written, equal to the spliced DEF"
+puts "metal_route.def written, equal to the spliced DEF"
 if {$antenna_nets > 0} {
   error "$antenna_nets nets of the change break the antenna rules"
 }
+
+# Design rules against the base layout. A new violation goes to the route's
+# report, from which the next edit picks the spares to leave out.
+set ::env(METAL_DRC_BASE) $::env(METAL_BASE)
+set ::env(METAL_DRC_PATCHED) $metal_dir/metal_route_unchecked.odb
+set ::env(METAL_DRC_WIRING) $metal_dir/metal_wiring.def
+set ::env(METAL_DRC_OUTPUT) $metal_dir/metal_route_drc.rpt
+if {[catch {
+  exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_THREADS) \
+    [file join [file dirname $metal_script] metal_drc.tcl] > $metal_dir/metal_drc.log 2>@1
+} message]} {
+  puts [exec tail -n 20 $metal_dir/metal_drc.log]
+  error "the design-rule check of the change failed, see $metal_dir/metal_drc.log"
+}
+puts [exec grep -E {^(Box|Checks|Design rules)} $metal_dir/metal_drc.log]
+file rename -force $metal_dir/metal_route_unchecked.odb $metal_dir/metal_route.odb
+puts "metal_route.odb written"

@@ -121,6 +121,16 @@ DEF in which every other net is held:
    DEF does not carry (block properties, ``dont_touch`` flags, non-default
    rules). The stage fails unless the result's own DEF is byte for byte the
    spliced DEF, and on any antenna violation of the new wires.
+#. ``flow/metal_drc.tcl`` checks the result as a routed block
+   (``drt::check_drc``) in the box of the change's wiring widened by 1 um,
+   and the base layout in the same box, in two sessions side by side. A
+   violation that only the result shows fails the attempt and is written to
+   the route's report, from which ``flow/metal_patch.py blocked`` picks the
+   spares that the next edit leaves out. The router's own check in the
+   scratch session had missed a corner-spacing violation on M4 against a
+   FIXED wire (run r28, between ``_080737_`` and ``_079698_``). On run
+   r28's revision 3 this check found that violation as the only new one, 69
+   markers against the base's 68, in 52 s at 4 threads.
 
 A trial on release 1.0's layout, with the two inputs of ten gates of the
 register file swapped (20 nets), routed them on M2 to M4 with no router
