@@ -173,10 +173,11 @@ routing and the record failed::
 
    Corner Spacing/M4: _079698_ and _080737_ at 114.922 29.220 um
 
-``_080737_`` is an input of the patch (gate g27 on ``spare_c7_nand2_1``),
-and ``_079698_`` lies beyond the 5 um margin within which the metal route
-holds nets as fixed wiring, so the router did not keep the corner rule
-against it. The route's own check reported no violation.
+``_080737_`` is an input of the patch (gate g27 on ``spare_c7_nand2_1``).
+``_079698_`` lies within the 5 um margin and was held in the scratch DEF
+as FIXED wiring (read in ``metal_scratch.def`` after the run), yet the
+router's own check reported no violation. A first reading of this run
+had put ``_079698_`` beyond the margin; the DEF shows otherwise.
 
 The own checks of revisions 2 and 3 passed but for the clock report,
 which fails as for revision 1 (87.6 ps of ``core_clk`` spread at SS and

@@ -197,8 +197,9 @@ route was clean at its second attempt, and with the names above (commit
 65cc697) the comparison and the frozen check passed. Its sign-off failed
 on the record, which held release 1.2's figures, and on one
 corner-spacing violation on M4 between ``_080737_``, a net of the change,
-and ``_079698_``, which lay beyond the 5 um within which the route holds
-nets as fixed wiring. Revision 3 of release 1.3 is therefore not signed
+and ``_079698_``, which the scratch DEF held as FIXED wiring: the
+router's own check missed it, and the check against the base layout above
+was added for it. Revision 3 of release 1.3 is therefore not signed
 off. Its record is ``runs/r28_r3_record.txt``.
 
 In release 1.2, run r23 built revision 3 on the gated base, and its

@@ -280,8 +280,10 @@ Open (`signoff/pending` lists each):
   target. It has not run in a full build.
 - Revision 3 has one corner-spacing violation on M4 between `_080737_`, a
   net that its metal change rerouted, and `_079698_`, which the metal route
-  held as special wiring beyond its 5 um margin. This is the weakness of
-  the metal route listed under release 1.1, now met.
+  held as FIXED wiring. The router's own check in its scratch session
+  missed it. 239f7ec adds a check of the spliced result against the base
+  layout (drt::check_drc in the box of the change), which finds this
+  violation on r28's layout; it has not run in a full build.
 - The own clock report fails on all three revisions: `core_clk`'s register
   arrival spread is 87.6 ps at SS and 46.1 ps at FF against release 1.1's
   62 and 37 ps, `axi_clk`'s 71.0 and 46.0 ps against 70 and 44 ps, and the
