@@ -153,10 +153,10 @@ module nsss_port_tb;
   longint axi_edge = 0;
   string  part = "setup";
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     $display("PORT TEST FAIL: %s: %s (axi edge %0d, core cycle %0d)", part, message, axi_edge, core_cycle);
     $fatal(1, "nsss_port_tb: %s", message);
-  endtask
+  endfunction
 
   task automatic begin_part(input string name);
     part = name;
@@ -173,7 +173,7 @@ module nsss_port_tb;
   // Register model
   // ---------------------------------------------------------------------------
 
-  // Only for a test without runs, where STATUS and the result registers stay 0
+  // Only for a test without runs, where BUSY, DONE, ABORTED and the result registers stay 0
   bit          model_on = 1'b0;
   logic [6:0]  model_occurrences;
   logic [15:0] model_threshold;
@@ -181,6 +181,35 @@ module nsss_port_tb;
   logic [15:0] model_step[4];
   logic        model_irq_enable;
   logic        model_abort_enable;
+  logic [10:0] model_energy_addr;
+
+  // Energy readback. A write of ENERGY_ADDR taken at edge w clears ENERGY_READY for the reads taken from w + 1
+  // to w + ENERGY_CLEAR, since the request leaves on w + 2 and the bank read alone takes two axi cycles.
+  // ENERGY_READY, ENERGY_LO and ENERGY_HI are settled for the reads taken after w + ENERGY_SETTLE, the 16 axi
+  // cycles of the interface, and are not compared in between.
+  localparam longint ENERGY_CLEAR = 3;
+  localparam longint ENERGY_SETTLE = 16;
+
+  bit          model_energy_ready;
+  logic [63:0] model_energy;
+  longint      model_energy_at;
+  longint      energy_checked;
+  longint      energy_cleared;
+  longint      model_control_writes;
+  longint      model_energy_writes;
+
+  function automatic logic [63:0] energy_word(input logic [10:0] word);
+    return {5'h1B, word, 5'h04, ~word, 16'(word * 16'd40503), 16'(word ^ 11'h5A5)};
+  endfunction
+
+  // The port tests start from known energy words, since no run writes the banks
+  event energy_fill;
+
+  for (genvar b = 0; b < 8; b++) begin : g_energy_fill
+    always @(energy_fill)
+      for (int row = 0; row < 256; row++)
+        dut.g_bank[b].u_bank.u_sram.u_macro.mem[row] = energy_word(11'(256 * b + row));
+  end
 
   function automatic void model_reset();
     model_occurrences = 7'd1;
@@ -190,37 +219,70 @@ module nsss_port_tb;
       model_step[i] = '0;
     model_irq_enable = 1'b0;
     model_abort_enable = 1'b0;
+    model_energy_addr = '0;
+    model_energy_ready = 1'b0;
+    model_energy = '0;
+    model_energy_at = -ENERGY_SETTLE - 1;
+    energy_checked = 0;
+    energy_cleared = 0;
+    model_control_writes = 0;
+    model_energy_writes = 0;
   endfunction
 
-  function automatic logic [33:0] model_read(input logic [7:0] addr);
-    logic [31:0] data;
+  // The expected data of a read taken at edge at, and the bits that are compared
+  function automatic void model_read(input logic [7:0] addr, input longint at, output logic [31:0] data,
+                                     output logic [31:0] mask, output logic [1:0] resp);
+    bit settled;
+    settled = at > model_energy_at + ENERGY_SETTLE;
     data = '0;
+    mask = '1;
+    resp = OKAY;
     case (addr[7:2])
       6'd0:          data[2:1] = {abort_irq & model_abort_enable, model_irq_enable};
-      6'd1:          data = '0;
+      6'd1:
+        if (settled)
+          data[3] = model_energy_ready;
+        else if (at > model_energy_at + ENERGY_CLEAR)
+          mask[3] = 1'b0;
       6'd2:          data[6:0] = model_occurrences;
       6'd3:          data[15:0] = model_threshold;
       6'd4:          data[5:0] = model_shift;
       6'd5, 6'd6,
       6'd7, 6'd8:    data[15:0] = model_step[addr[7:2] - 6'd5];
-      6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15,
+      6'd9:          data[10:0] = model_energy_addr;
+      6'd10, 6'd11: begin
+        data = addr[2] ? model_energy[63:32] : model_energy[31:0];
+        if (!settled)
+          mask = '0;
+      end
+      6'd12, 6'd13, 6'd14, 6'd15,
       6'd16, 6'd17, 6'd18, 6'd19:
                      data = '0;
-      default:       return {SLVERR, 32'd0};
+      default: begin
+        data = '0;
+        resp = SLVERR;
+      end
     endcase
-    return {OKAY, data};
+    if (settled && model_energy_ready && addr[7:2] inside {6'd1, 6'd10, 6'd11})
+      energy_checked++;
+    if (addr[7:2] == 6'd1 && at > model_energy_at && at <= model_energy_at + ENERGY_CLEAR)
+      energy_cleared++;
   endfunction
 
-  // The random master never writes CONTROL or ENERGY_ADDR
-  function automatic logic [1:0] model_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb);
+  function automatic logic [1:0] model_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                             input longint at);
     logic [31:0] mask, merged;
     mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
     case (addr[7:2])
-      6'd0:
+      6'd0: begin
+        if (strb[0] && data[0])
+          fail($sformatf("a write of %h to CONTROL would start a run in a test without runs", data));
         if (strb[0]) begin
           model_irq_enable = data[1];
           model_abort_enable = data[2];
+          model_control_writes++;
         end
+      end
       6'd1: ;
       6'd2: begin
         merged = ({25'd0, model_occurrences} & ~mask) | (data & mask);
@@ -232,6 +294,16 @@ module nsss_port_tb;
       6'd4: model_shift = (model_shift & ~mask[5:0]) | (data[5:0] & mask[5:0]);
       6'd5, 6'd6, 6'd7, 6'd8:
         model_step[addr[7:2] - 6'd5] = (model_step[addr[7:2] - 6'd5] & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+      6'd9: begin
+        merged = ({21'd0, model_energy_addr} & ~mask) | (data & mask);
+        if (merged > 2015)
+          return SLVERR;
+        model_energy_addr = merged[10:0];
+        model_energy_ready = 1'b1;
+        model_energy = energy_word(merged[10:0]);
+        model_energy_at = at;
+        model_energy_writes++;
+      end
       default: return SLVERR;
     endcase
     return OKAY;
@@ -248,6 +320,7 @@ module nsss_port_tb;
     logic [7:0]  addr;
     logic [31:0] data;
     logic [3:0]  strb;
+    logic [31:0] mask;
     logic [1:0]  resp;
   } transfer_t;
 
@@ -261,6 +334,7 @@ module nsss_port_tb;
   logic [1:0]  b_last_resp, r_last_resp;
   logic [31:0] r_last_data;
   longint      writes_taken = 0, writes_answered = 0, reads_taken = 0, reads_answered = 0;
+  longint      aw_first_writes = 0, w_first_writes = 0;
   longint      aw_waited = 0, w_waited = 0, ar_waited = 0;
   bit          b_hold = 1'b0, r_hold = 1'b0;
   logic [1:0]  b_hold_resp, r_hold_resp;
@@ -282,7 +356,8 @@ module nsss_port_tb;
   always @(posedge axi_clk) begin : monitor
     bit aw_hs, w_hs, b_hs, ar_hs, r_hs;
     transfer_t item, address, data;
-    logic [33:0] expected;
+    logic [31:0] expected, compared;
+    logic [1:0] expected_resp;
 
     axi_edge++;
     aw_hs = s_axil_awvalid && s_axil_awready;
@@ -335,9 +410,10 @@ module nsss_port_tb;
       end
       if (r_hs) begin
         item = r_owed.pop_front();
-        if (model_on && (s_axil_rdata !== item.data || s_axil_rresp !== item.resp))
-          fail($sformatf("read of 0x%h taken at edge %0d answered %h %s, expected %h %s", item.addr, item.at,
-                         s_axil_rdata, resp_name(s_axil_rresp), item.data, resp_name(item.resp)));
+        if (model_on && ((s_axil_rdata & item.mask) !== (item.data & item.mask) || s_axil_rresp !== item.resp))
+          fail($sformatf("read of 0x%h taken at edge %0d answered %h %s, expected %h %s (mask %h)", item.addr,
+                         item.at, s_axil_rdata, resp_name(s_axil_rresp), item.data, resp_name(item.resp),
+                         item.mask));
         r_last = axi_edge;
         r_last_resp = s_axil_rresp;
         r_last_data = s_axil_rdata;
@@ -350,27 +426,29 @@ module nsss_port_tb;
 
       // requests, the read first so that it sees the contents before a write of the same edge
       if (ar_hs) begin
-        expected = model_read(s_axil_araddr);
-        r_owed.push_back('{at: axi_edge, addr: s_axil_araddr, data: expected[31:0], strb: 4'h0,
-                           resp: expected[33:32]});
+        model_read(s_axil_araddr, axi_edge, expected, compared, expected_resp);
+        r_owed.push_back('{at: axi_edge, addr: s_axil_araddr, data: expected, strb: 4'h0, mask: compared,
+                           resp: expected_resp});
         ar_last = axi_edge;
         reads_taken++;
       end
       if (aw_hs) begin
-        aw_items.push_back('{at: axi_edge, addr: s_axil_awaddr, data: '0, strb: '0, resp: OKAY});
+        aw_items.push_back('{at: axi_edge, addr: s_axil_awaddr, data: '0, strb: '0, mask: '0, resp: OKAY});
         aw_last = axi_edge;
       end
       if (w_hs) begin
-        w_items.push_back('{at: axi_edge, addr: '0, data: s_axil_wdata, strb: s_axil_wstrb, resp: OKAY});
+        w_items.push_back('{at: axi_edge, addr: '0, data: s_axil_wdata, strb: s_axil_wstrb, mask: '0, resp: OKAY});
         w_last = axi_edge;
       end
       while (aw_items.size() != 0 && w_items.size() != 0) begin
         address = aw_items.pop_front();
         data = w_items.pop_front();
         item = '{at: address.at > data.at ? address.at : data.at, addr: address.addr, data: data.data,
-                 strb: data.strb, resp: OKAY};
+                 strb: data.strb, mask: '0, resp: OKAY};
         if (model_on)
-          item.resp = model_write(item.addr, item.data, item.strb);
+          item.resp = model_write(item.addr, item.data, item.strb, item.at);
+        aw_first_writes += longint'(address.at < data.at);
+        w_first_writes += longint'(data.at < address.at);
         b_owed.push_back(item);
         writes_taken++;
       end
@@ -913,32 +991,62 @@ module nsss_port_tb;
     check_port_drained();
   endtask
 
-  // Any W may pair with any AW after a withdrawal, so CONTROL is only read, to keep START out
-  localparam logic [7:0] TARGETS[0:13] = '{STATUS, OCCURRENCES, THRESHOLD, ENERGY_SHIFT, DOPPLER_STEP0,
+  // Writes go to every register but the read-only ones, to one of them and to an unmapped address
+  localparam logic [7:0] TARGETS[0:14] = '{CONTROL, STATUS, OCCURRENCES, THRESHOLD, ENERGY_SHIFT, DOPPLER_STEP0,
                                            DOPPLER_STEP0 + 8'd4, DOPPLER_STEP0 + 8'd8, DOPPLER_STEP0 + 8'd12,
-                                           ENERGY_LO, UNMAPPED, CONTROL, ENERGY_ADDR, PROGRESS, CANDIDATE0};
-  localparam int WRITE_TARGETS = 10;
+                                           ENERGY_ADDR, ENERGY_LO, UNMAPPED, ENERGY_LO + 8'd4, PROGRESS,
+                                           CANDIDATE0};
+  localparam int WRITE_TARGETS = 12;
+
+  // Writes with AW and W taken on different edges, per run of the random master
+  localparam int HELD_WRITES = 50;
 
   function automatic logic [31:0] random_data(input logic [7:0] addr);
     logic [31:0] data;
     data = $urandom();
     if (addr == OCCURRENCES && $urandom_range(3) != 0)
       data = $urandom_range(3) != 0 ? $urandom_range(64, 1) : $urandom_range(127, 65) % 128;
+    if (addr == ENERGY_ADDR && $urandom_range(3) != 0)
+      data = $urandom_range(3) != 0 ? $urandom_range(2015) : $urandom_range(2047, 2016);
+    if (addr[7:2] == CONTROL[7:2])
+      data[0] = 1'b0;
     return data;
+  endfunction
+
+  // START guard. A W that transferred alone pairs with the next AW to transfer, whichever write it belongs to,
+  // and an AW that transferred alone with the next W.
+  function automatic bit start_held();
+    foreach (w_items[i])
+      if (w_items[i].strb[0] && w_items[i].data[0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit control_held();
+    foreach (aw_items[i])
+      if (aw_items[i].addr[7:2] == CONTROL[7:2])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Each edge the master may withdraw a write or a read that is still up, or all of them at once as a master
   // does when it is reset, or start a request. A withdrawn write drops both of its halves that have not yet
   // transferred, since a W that no AW follows would stall the port for good. The half that did transfer pairs
   // with the other half of the next write. A write offers AW and W together or one of them up to three edges
-  // first. Reads mostly go back to the address of a write just answered.
+  // first. Where both readies are up for the coming edge, the master often drops one valid for a few edges,
+  // so that the other channel transfers alone and is held. Address and data lines carry junk while their
+  // valid is low. Reads mostly go back to the address of a write just answered.
   task automatic random_master(input int count);
-    int aw_delay, w_delay, withdrawn_aw, withdrawn_w, withdrawn_ar, halves, orders[3];
-    bit aw_up, w_up, ar_up, aw_sent, w_sent;
-    longint first_write, first_read;
-    logic [7:0] addr;
+    int aw_delay, w_delay, withdrawn_aw, withdrawn_w, withdrawn_ar, halves, orders[3], splits[2], rejoined;
+    bit aw_up, w_up, ar_up, aw_sent, w_sent, energy_near;
+    longint first_write, first_read, first_aw_first, first_w_first, held;
+    logic [7:0] addr, aw_addr;
+    logic [31:0] w_data;
+    logic [3:0] w_strb;
     first_write = writes_answered;
     first_read = reads_answered;
+    first_aw_first = aw_first_writes;
+    first_w_first = w_first_writes;
     aw_up = 1'b0;
     w_up = 1'b0;
     ar_up = 1'b0;
@@ -951,14 +1059,21 @@ module nsss_port_tb;
     aw_sent = 1'b0;
     w_sent = 1'b0;
     orders = '{0, 0, 0};
+    splits = '{0, 0};
+    rejoined = 0;
+    aw_addr = '0;
+    w_data = '0;
+    w_strb = '0;
     while (writes_answered - first_write < count) begin
       if (aw_up && aw_last == axi_edge) begin
         aw_up = 1'b0;
         aw_sent = 1'b1;
+        rejoined += int'(w_sent);
       end
       if (w_up && w_last == axi_edge) begin
         w_up = 1'b0;
         w_sent = 1'b1;
+        rejoined += int'(aw_sent && aw_last != axi_edge);
       end
       if (ar_up && ar_last == axi_edge)
         ar_up = 1'b0;
@@ -975,7 +1090,7 @@ module nsss_port_tb;
         aw_delay = -1;
         w_delay = -1;
       end
-      if ((aw_up || w_up) && $urandom_range(15) == 0) begin
+      if ((aw_up || w_up || aw_delay >= 0 || w_delay >= 0) && $urandom_range(15) == 0) begin
         halves += int'((aw_up || aw_delay >= 0) && w_sent || (w_up || w_delay >= 0) && aw_sent);
         withdrawn_aw += int'(aw_up);
         withdrawn_w += int'(w_up);
@@ -992,9 +1107,13 @@ module nsss_port_tb;
       // new requests
       if (!aw_up && !w_up && aw_delay < 0 && w_delay < 0 && written.size() < 2 && $urandom_range(1) == 0) begin
         addr = TARGETS[$urandom_range(WRITE_TARGETS - 1)];
-        s_axil_awaddr = addr;
-        s_axil_wdata = random_data(addr);
-        s_axil_wstrb = $urandom_range(3) == 0 ? 4'($urandom()) : 4'hF;
+        if (addr == CONTROL && start_held())
+          addr = THRESHOLD;
+        aw_addr = addr;
+        w_data = random_data(addr);
+        if (control_held())
+          w_data[0] = 1'b0;
+        w_strb = $urandom_range(3) == 0 ? 4'($urandom()) : 4'hF;
         aw_sent = 1'b0;
         w_sent = 1'b0;
         case ($urandom_range(2))
@@ -1011,26 +1130,46 @@ module nsss_port_tb;
         aw_delay--;
       if (w_delay >= 0)
         w_delay--;
+
+      // one channel alone on the coming edge, the other offered again after a gap
+      if (aw_up && w_up && s_axil_awready && s_axil_wready && $urandom_range(2) != 0) begin
+        if ($urandom_range(1) == 0) begin
+          aw_up = 1'b0;
+          aw_delay = $urandom_range(8);
+          splits[1]++;
+        end else begin
+          w_up = 1'b0;
+          w_delay = $urandom_range(8);
+          splits[0]++;
+        end
+      end
+
+      // STATUS on the edges around a write of ENERGY_ADDR, to see ENERGY_READY cleared
+      energy_near = model_energy_at == axi_edge ||
+                    aw_addr[7:2] == ENERGY_ADDR[7:2] && (aw_up || w_up) && (aw_up ? s_axil_awready : aw_sent) &&
+                    (w_up ? s_axil_wready : w_sent);
+      if (!ar_up && energy_near) begin
+        s_axil_araddr = STATUS;
+        ar_up = 1'b1;
+      end
       if (!ar_up && $urandom_range(2) == 0) begin
         if (written.size() != 0 && $urandom_range(3) != 0)
           s_axil_araddr = written.pop_front();
         else
-          s_axil_araddr = TARGETS[$urandom_range(13)];
+          s_axil_araddr = TARGETS[$urandom_range(14)];
         ar_up = 1'b1;
       end
 
-      // Address and data lines carry junk while their valid is low
-      if (!aw_up && aw_delay < 0)
-        s_axil_awaddr = 8'($urandom());
-      if (!w_up && w_delay < 0)
-        s_axil_wdata = $urandom();
+      s_axil_awaddr = aw_up ? aw_addr : 8'($urandom());
+      s_axil_wdata = w_up ? w_data : $urandom();
+      s_axil_wstrb = w_up ? w_strb : 4'($urandom());
       if (!ar_up)
         s_axil_araddr = 8'($urandom());
       s_axil_awvalid = aw_up;
       s_axil_wvalid = w_up;
       s_axil_arvalid = ar_up;
       s_axil_bready = $urandom_range(1);
-      s_axil_rready = $urandom_range(1);
+      s_axil_rready = energy_near || $urandom_range(1);
       next_edge();
     end
 
@@ -1057,17 +1196,26 @@ module nsss_port_tb;
       while (w_last != axi_edge);
       s_axil_wvalid = 1'b0;
     end
-    wait_axi(16);
+    wait_axi(ENERGY_SETTLE + 1);
     check_port_drained();
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 15; i++) begin
       logic [31:0] data;
       read_reg(TARGETS[i] == UNMAPPED ? THRESHOLD : TARGETS[i], data);
     end
+    held = aw_first_writes - first_aw_first + w_first_writes - first_w_first;
     $display("%s: %0d writes and %0d reads answered, each checked against the register model; %0d AW, %0d W and %0d AR valids withdrawn, %0d writes withdrawn after one half had transferred; %0d writes offered with AW and W together, %0d with AW first, %0d with W first",
              part, writes_answered - first_write, reads_answered - first_read, withdrawn_aw, withdrawn_w,
              withdrawn_ar, halves, orders[0], orders[1], orders[2]);
+    $display("%s: %0d writes taken with AW and W on different edges, %0d with AW first and %0d with W first; AW alone on a ready %0d times and W alone %0d times, %0d writes completed by their own other half; %0d writes of CONTROL and %0d of ENERGY_ADDR taken, %0d reads of settled energy registers, %0d of STATUS with ENERGY_READY cleared",
+             part, held, aw_first_writes - first_aw_first, w_first_writes - first_w_first, splits[0], splits[1],
+             rejoined, model_control_writes, model_energy_writes, energy_checked, energy_cleared);
     if (withdrawn_aw == 0 || withdrawn_w == 0 || withdrawn_ar == 0 || orders[1] == 0 || orders[2] == 0)
       fail("unexercised: a kind of withdrawal or an order of AW and W never came up");
+    if (held < HELD_WRITES || aw_first_writes == first_aw_first || w_first_writes == first_w_first)
+      fail($sformatf("unexercised: %0d writes with one channel held, expected %0d or more with both orders", held,
+                     HELD_WRITES));
+    if (model_control_writes == 0 || model_energy_writes == 0 || energy_checked == 0 || energy_cleared == 0)
+      fail("unexercised: no write of CONTROL or ENERGY_ADDR, or no read of ENERGY_READY cleared or settled");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1079,6 +1227,7 @@ module nsss_port_tb;
     model_on = 1'b1;
     model_reset();
     full_reset();
+    -> energy_fill;
     begin_part(name);
     case (test_name)
       "write_withdrawn_idle": idle_port_withdrawal();
@@ -1208,7 +1357,9 @@ module nsss_port_tb;
 
   // A core reset pulse of one or two core edges during the peak search and before it, on four consecutive core
   // edges for each distance, since the peak scan reads the banks on one core edge in four. The run may end
-  // either way, and the next run must be whole.
+  // either way, and the next run must be whole. Only a pulse that one edge samples lets the control out of
+  // reset before the back end, since datapath_rst follows the control's reset by one cycle. A pulse of two
+  // edges resets the peak unit while the control is still held, so it checks the abort and the next run only.
   task automatic test_short_reset();
     longint distances[3] = '{125, 585, 2925};
     longint done_edge, first;

@@ -243,6 +243,14 @@ Closed, at the commits after 42b4f6d:
   and 5 lanes and on revision 3. All 27 runs pass on the repaired RTL. On
   the RTL before the repairs (8b868c9) every run fails except the two-cycle
   resets, which the back end's later release already covered.
+- The port test's random master also writes `CONTROL` (enable bits only,
+  never `START`) and `ENERGY_ADDR`, and checks `ENERGY_READY`,
+  `ENERGY_LO` and `ENERGY_HI` against bank contents that the test loads.
+  It holds one write channel in 255 to 284 of its 400 writes, with AW
+  first and W first, and fails below 50. It fails on the RTL before the
+  repairs and on copies of the register file that reload a held channel's
+  pin register, keep `ENERGY_READY` through a new `ENERGY_ADDR`, or write
+  `IRQ_ENABLE` without `wstrb[0]`.
 - The interface description's open points: the interrupt's timing after a
   write, the response timing, the range rule on the whole 32-bit value,
   the abort term's edge in revision 3, the `BUSY` that a request on the
@@ -298,12 +306,19 @@ Open (`signoff/pending` lists each):
 
 Weaknesses found and left:
 
-- The port test's two-cycle core resets do not fail on the RTL before the
-  repairs, because a two-cycle reset already holds the peak unit in reset
-  when the control leaves it; only the one-cycle runs show that defect.
-  The random master never writes `CONTROL` or `ENERGY_ADDR`, since after a
-  withdrawal any W may pair with any AW and could start a run, and a write
-  with one channel held comes up only 2 to 12 times in 400.
+- The port test's two-cycle core resets cannot fail on the RTL before the
+  repairs. The peak unit's reset (`datapath_rst`) follows the control's by
+  one cycle, so a pulse that two or more core edges sample has reset the
+  peak unit before the control runs again. Only a pulse that one edge
+  samples lets the control see a stale `peak_rd_en`, and the one-cycle
+  runs cover it, also when the pin is low for almost two periods but one
+  edge samples it. A sweep of a two-edge pulse over every core edge of the
+  peak search on 8b868c9 (8,409 runs) fired no assertion.
+- The random master never starts a run, so `DONE` and `ABORTED` under
+  random traffic are not covered. Between 4 and 16 axi cycles after an
+  `ENERGY_ADDR` write the energy registers are not compared, and the bank
+  contents are loaded by hierarchical path, so the port test runs on the
+  RTL only.
 - Revision 1's hold at FF is +0.4 ps on sign-off's extraction (the sample
   inputs `s_axis_tdata` to `u_input.pin_data`), so revision 1 keeps no
   reserve for a later change by metal either.
