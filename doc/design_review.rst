@@ -521,11 +521,10 @@ register file against the interface description and AXI4.
        read was answered for the address of the edge before its transfer
        (SLVERR for 0x94, or the value of ``THRESHOLD``).
      - serious
-     - A write channel that transferred alone is held, the other channel's
-       ready pulses alone, and the write is taken when the second channel
-       transfers. A read returns the register at the address that
-       transferred with it (interface description, "Handshakes of the
-       register file").
+     - Both write readies are one ready pulse gated by both valids at the
+       pins, so a write transfers whole or not at all (D4). A read returns
+       the register at the address that transferred with it (interface
+       description, "Handshakes of the register file").
      - The directed port test (``make port-test``, ``tb/nsss_port_tb.sv``):
        a write withdrawn on an idle port, a write and a read withdrawn
        behind a response, and a random master that withdraws requests
@@ -551,3 +550,16 @@ register file against the interface description and AXI4.
      - The port test's short-reset runs at 3 and 5 lanes, revisions 1 and
        3. Its one-edge runs fail on the RTL before the fix, and its two-edge
        runs did not
+   * - D4
+     - The first fix of D1 held a write channel that transferred alone
+       until the other channel came. When the master was reset before that
+       channel transferred, the held address (or data) was taken with the
+       other channel of the next write. That write went to the wrong
+       register, and its own remaining channel was never taken.
+     - serious
+     - No channel transfers alone (D1's fix), so nothing is held. Nothing
+       at the pins tells the block that a master with one channel
+       transferred was reset, so no rule for ending a hold could serve.
+     - The port test's runs of a withdrawn write with one channel moved,
+       in both orders and with the master reset, and the bus monitor's
+       check that the two write channels always transfer together

@@ -82,8 +82,10 @@ Ports
 -----
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` is
-registered at its pin, and every output comes straight from a flip-flop.
-All ports are timed to the rising edge of their clock.
+registered at its pin. Every output comes straight from a flip-flop, except
+``s_axil_awready`` and ``s_axil_wready``, which are a flip-flop gated by
+``s_axil_awvalid`` and ``s_axil_wvalid``. All ports are timed to the rising
+edge of their clock.
 
 .. list-table::
    :header-rows: 1
@@ -409,20 +411,22 @@ first cannot see.
 Handshakes of the register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen,
-``s_axil_awready`` and ``s_axil_wready`` are high together for one cycle, and
-the write is taken on the edge that ends it. The block takes one write at a
+Once both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen, the
+block opens a ready cycle for the write. In it ``s_axil_awready`` and
+``s_axil_wready`` are both high while both valids are high, and both low
+otherwise, so the address and the data of a write always transfer on the
+same edge. The write is taken on the edge that ends the ready cycle. The block takes one write at a
 time. The next write is not taken until the response of the previous one has
 been accepted on the B channel. Reads work the same way on the AR and R
-channels, independently of writes. A response can be taken at the earliest on
+channels, independently of writes, with ``s_axil_arready`` high for the
+whole ready cycle. A response can be taken at the earliest on
 the third ``axi_clk`` edge after the edge that takes its request.
 
-Where a master drops its valids before they are taken, the readies raised
-for them can meet one channel of the next write alone (its W before its AW,
-for example). The block then holds what that channel transferred, raises
-only the other channel's ready once that valid is seen, and takes the write
-on the edge at which the second channel transfers, with the address and data
-that transferred.
+A ready cycle opened for a request that has since been withdrawn serves
+whatever the pins show at its edge. A read there is taken with the address
+that transfers. A write there is taken only if both its valids are high, so
+one channel of a write never transfers alone, and a write that is withdrawn
+before it is taken leaves nothing behind.
 
 A write takes effect on the edge after the edge that takes it. A read returns
 the register at the address that transferred with it, as the registers stand

@@ -427,6 +427,13 @@ the pin.
      - 4,000
      - 6,000
 
+``s_axil_awready`` and ``s_axil_wready`` are gated by the two write valids
+at the pins, so that a write transfers whole or not at all (interface
+description, "Handshakes of the register file"). That path from pin to pin
+gets the period less both 40% budgets, 361.7 ps at 1105.92 MHz and 347.2 ps
+at 1152 MHz, less the setup uncertainty, for an input buffer, one gate and
+an output buffer between neighbouring pins on the south edge.
+
 The ECO may touch 4% of the standard-cell instances, about 3,570 of the
 89,306 cells after synthesis, against 1,728 accumulator endpoints in the
 three lanes. A revision that closes just at 904 ps would still start the

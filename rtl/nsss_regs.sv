@@ -1,13 +1,15 @@
 // AXI4-Lite register file, candidate stream and interrupt in the axi_clk domain.
 // Every AXI input but the three ready inputs is registered at its pin, so a request
-// is seen one cycle late and answered with a one-cycle ready pulse per channel. The
-// registered valid then tells in the next cycle whether the pulse met a valid, and a
-// channel that transferred holds its pin register until the write is taken. A request
-// acts on the registers as they stand after its handshake edge, and its response
-// comes three cycles after it. Runs, results and energy readback are exchanged with
-// nsss_control through four-phase level handshakes. The port side stays on the free
-// clock; the registers that hold between accesses sit behind a hold gate, and a trunk
-// gate above it and the field gates stops the whole gated tree between accesses.
+// is seen one cycle late. A write is answered with one ready pulse that both channels
+// share, gated by both valids at the pins, so the address and data transfer together
+// or not at all. A read is answered with a one-cycle ready pulse, and the registered
+// valid tells in the next cycle whether the pulse met a valid. A request acts on the
+// registers as they stand after its handshake edge, and its response comes three
+// cycles after it.
+// Runs, results and energy readback are exchanged with nsss_control through
+// four-phase level handshakes. The port side stays on the free clock; the registers
+// that hold between accesses sit behind a hold gate, and a trunk gate above it and
+// the field gates stops the whole gated tree between accesses.
 module nsss_regs (
   input  logic             clk,
   input  logic             rst,
@@ -81,8 +83,7 @@ module nsss_regs (
   localparam logic [5:0] ADDR_CANDIDATE0 = 6'd16;
   localparam logic [5:0] ADDR_CANDIDATE3 = 6'd19;
 
-  // Pin registers, byte offsets ignored. The write channels' registers hold a
-  // transferred address or data word until the write is taken.
+  // Pin registers, byte offsets ignored
   logic        aw_valid;
   logic [5:0]  aw_word;
   logic        w_valid;
@@ -90,19 +91,14 @@ module nsss_regs (
   logic [3:0]  w_strb;
   logic        ar_valid;
   logic [5:0]  ar_word;
-  logic        aw_held_next;
-  logic        w_held_next;
   logic        unused_offsets;
 
   assign unused_offsets = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 
   always_ff @(posedge clk) begin
-    if (!aw_held_next)
-      aw_word <= s_axil_awaddr[7:2];
-    if (!w_held_next) begin
-      w_data <= s_axil_wdata;
-      w_strb <= s_axil_wstrb;
-    end
+    aw_word <= s_axil_awaddr[7:2];
+    w_data <= s_axil_wdata;
+    w_strb <= s_axil_wstrb;
     ar_word <= s_axil_araddr[7:2];
     if (rst) begin
       aw_valid <= 1'b0;
@@ -149,47 +145,25 @@ module nsss_regs (
 
   assign core_resetting = core_hold | core_in_reset;
 
-  // Write channels. The two readies pulse together once both valids are seen,
-  // and each pulse is followed by one cycle in which the registered valid shows
-  // whether the master still drove it at the handshake edge, as a master that is
-  // reset does not. A pulse can then meet one channel of the next write alone.
-  // That channel is held, the other one's ready pulses alone when its valid is
-  // seen, and the write is taken in the cycle that sees the second arrive.
-  logic aw_ready;
-  logic aw_ready_last;
-  logic aw_arrived;
-  logic aw_held;
-  logic w_ready;
-  logic w_ready_last;
-  logic w_arrived;
-  logic w_held;
+  // Write channels. Both readies are the one ready pulse gated by both valids
+  // at the pins, so a write transfers whole or not at all, and a request whose
+  // valids have fallen since they were registered meets no ready. The cycle
+  // after the pulse sees in the registered valids whether the write was taken.
+  logic write_ready;
+  logic write_ready_last;
   logic write_pending;
   logic write_taken;
 
-  assign aw_arrived = aw_ready_last & aw_valid;
-  assign w_arrived = w_ready_last & w_valid;
-  assign write_taken = (aw_held | aw_arrived) & (w_held | w_arrived);
-  assign aw_held_next = (aw_held | aw_arrived) & ~write_taken;
-  assign w_held_next = (w_held | w_arrived) & ~write_taken;
+  assign write_taken = write_ready_last & aw_valid & w_valid;
 
-  // The stale valids of the deciding cycle must not raise a second ready
+  // The stale valids of the deciding cycle must not raise a second pulse
   always_ff @(posedge clk) begin
     if (rst_early) begin
-      aw_ready <= 1'b0;
-      aw_ready_last <= 1'b0;
-      aw_held <= 1'b0;
-      w_ready <= 1'b0;
-      w_ready_last <= 1'b0;
-      w_held <= 1'b0;
+      write_ready <= 1'b0;
+      write_ready_last <= 1'b0;
     end else begin
-      aw_ready <= aw_valid & (w_valid | w_held) & ~aw_held & ~aw_ready & ~aw_ready_last & ~write_pending &
-                  ~core_hold;
-      aw_ready_last <= aw_ready;
-      aw_held <= aw_held_next;
-      w_ready <= w_valid & (aw_valid | aw_held) & ~w_held & ~w_ready & ~w_ready_last & ~write_pending &
-                 ~core_hold;
-      w_ready_last <= w_ready;
-      w_held <= w_held_next;
+      write_ready <= aw_valid & w_valid & ~write_ready & ~write_ready_last & ~write_pending & ~core_hold;
+      write_ready_last <= write_ready;
     end
   end
 
@@ -640,9 +614,8 @@ module nsss_regs (
     .gclk    (trunk_clk)
   );
 
-  // Read channel, same scheme as a write channel. The read data is sampled in
-  // the deciding cycle, when the pin register holds the address of the edge
-  // that took the read.
+  // Read channel. The read data is sampled in the deciding cycle, when the pin
+  // register holds the address of the edge that took the read.
   logic read_ready;
   logic read_ready_last;
   logic read_pending;
@@ -719,8 +692,9 @@ module nsss_regs (
     end
   end
 
-  assign s_axil_awready = aw_ready;
-  assign s_axil_wready = w_ready;
+  // Both valids at the pins, so that neither channel transfers alone
+  assign s_axil_awready = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign s_axil_wready = write_ready & s_axil_awvalid & s_axil_wvalid;
   assign s_axil_arready = read_ready;
 
   // Candidate packet
