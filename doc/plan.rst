@@ -582,11 +582,8 @@ the control's is open during an AXI reset.
      - AXI reset
      - 104
 
-Counts are from the synthesized netlist of release 1.3 (11,710 flip-flops).
-The ``u_regs`` row below is from a synthesis of the register file alone with
-the repaired AXI4-Lite port (design review, section "Defects found after
-release 1.2"), which adds six. The flip-flops that stay on the clock ports
-are these:
+Counts are from the synthesized netlist of release 1.3 in run r30 (11,713
+flip-flops). The flip-flops that stay on the clock ports are these:
 
 .. list-table::
    :header-rows: 1
@@ -612,11 +609,11 @@ are these:
      - the timer counts through the wait (``OCCURRENCE_INTERVAL``); the
        back-end reset opens the datapath gates; the registered inputs are
        terms of the hold gate's enable
-   * - ``u_regs``: pin registers, readies and their copies of the last
-       cycle, a held flag for each write channel, response and read data,
-       flags of a ``DONE`` or ``ABORTED`` set on the last edge, the
-       candidate stream, ``irq``
-     - 138
+   * - ``u_regs``: pin registers, the write and read ready pulses and
+       their copies of the last cycle, response and read data, flags of a
+       ``DONE`` or ``ABORTED`` set on the last edge, the candidate stream,
+       ``irq``
+     - 134
      - the first transfer after a quiet stretch is taken as before, and
        every response and port register answers in the cycle that the
        interface gives

@@ -272,3 +272,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); sign-off's routing check: 1 corner-spacing violation on M4 in revision 3
      - wait 0.032 of active (own check, all three); core_clk arrival spread 87.6 ps at SS (own clock report fails)
+   * - r29 (release 1.3 with the mended delay-cell step and revision 3's route check, make release at 10 threads on a clean clone; stopped with the host)
+     - 239f7ec (ae5ad69 from revision 1's sign-off on)
+     - GDS of revisions 1, 2 and 3; SIGNOFF FAIL nsss (its pending row of the record only); revisions 2 and 3 not signed off before the host stopped
+     - revision 1 +12.4 / 0 (sign-off); revision 2 +8.6 at 868.05 ps (own figures)
+     - +6.7 (revision 1, sign-off), +6.9 (revision 2, own figures) at FF
+     -
+     - 0
+     - 0 (router); revision 3's new route check failed one attempt on a corner-spacing violation on M2
+     - record in r29_release13_interrupted.rst; build folder lost with the host

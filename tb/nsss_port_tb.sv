@@ -313,8 +313,8 @@ module nsss_port_tb;
   // Port monitor
   // ---------------------------------------------------------------------------
 
-  // Each transfer carries the axi edge that took it. AW and W transfers pair up in order, and the write is
-  // taken at the later of the two edges. A read taken on the same edge as a write sees the contents before it.
+  // Each transfer carries the axi edge that took it. A read taken on the same edge as a write sees the contents
+  // before it.
   typedef struct packed {
     longint      at;
     logic [7:0]  addr;
@@ -325,8 +325,6 @@ module nsss_port_tb;
   } transfer_t;
 
   bit          checking = 1'b0;
-  transfer_t   aw_items[$];
-  transfer_t   w_items[$];
   transfer_t   b_owed[$];
   transfer_t   r_owed[$];
   logic [7:0]  written[$];
@@ -334,7 +332,7 @@ module nsss_port_tb;
   logic [1:0]  b_last_resp, r_last_resp;
   logic [31:0] r_last_data;
   longint      writes_taken = 0, writes_answered = 0, reads_taken = 0, reads_answered = 0;
-  longint      aw_first_writes = 0, w_first_writes = 0;
+  longint      lone_aw_pulses = 0, lone_w_pulses = 0, lone_aw_at = -1, lone_w_at = -1;
   longint      aw_waited = 0, w_waited = 0, ar_waited = 0;
   bit          b_hold = 1'b0, r_hold = 1'b0;
   logic [1:0]  b_hold_resp, r_hold_resp;
@@ -355,7 +353,7 @@ module nsss_port_tb;
 
   always @(posedge axi_clk) begin : monitor
     bit aw_hs, w_hs, b_hs, ar_hs, r_hs;
-    transfer_t item, address, data;
+    transfer_t item;
     logic [31:0] expected, compared;
     logic [1:0] expected_resp;
 
@@ -369,9 +367,18 @@ module nsss_port_tb;
     if (m_axis_tvalid && m_axis_tready)
       beats.push_back({m_axis_tlast, m_axis_tdata});
 
+    // write channels together or not at all
+    if (aw_hs && !w_hs)
+      fail($sformatf("AW transferred alone: AWVALID %b AWREADY %b, WVALID %b WREADY %b", s_axil_awvalid,
+                     s_axil_awready, s_axil_wvalid, s_axil_wready));
+    if (w_hs && !aw_hs)
+      fail($sformatf("W transferred alone: AWVALID %b AWREADY %b, WVALID %b WREADY %b", s_axil_awvalid,
+                     s_axil_awready, s_axil_wvalid, s_axil_wready));
+    if ((s_axil_awready || s_axil_wready) && !(s_axil_awvalid && s_axil_wvalid))
+      fail($sformatf("AWREADY %b and WREADY %b with AWVALID %b and WVALID %b, expected both valids high",
+                     s_axil_awready, s_axil_wready, s_axil_awvalid, s_axil_wvalid));
+
     if (!checking) begin
-      aw_items.delete();
-      w_items.delete();
       b_owed.delete();
       r_owed.delete();
       written.delete();
@@ -432,25 +439,28 @@ module nsss_port_tb;
         ar_last = axi_edge;
         reads_taken++;
       end
-      if (aw_hs) begin
-        aw_items.push_back('{at: axi_edge, addr: s_axil_awaddr, data: '0, strb: '0, mask: '0, resp: OKAY});
+      if (aw_hs)
         aw_last = axi_edge;
-      end
-      if (w_hs) begin
-        w_items.push_back('{at: axi_edge, addr: '0, data: s_axil_wdata, strb: s_axil_wstrb, mask: '0, resp: OKAY});
+      if (w_hs)
         w_last = axi_edge;
-      end
-      while (aw_items.size() != 0 && w_items.size() != 0) begin
-        address = aw_items.pop_front();
-        data = w_items.pop_front();
-        item = '{at: address.at > data.at ? address.at : data.at, addr: address.addr, data: data.data,
-                 strb: data.strb, mask: '0, resp: OKAY};
+      if (aw_hs && w_hs) begin
+        item = '{at: axi_edge, addr: s_axil_awaddr, data: s_axil_wdata, strb: s_axil_wstrb, mask: '0, resp: OKAY};
         if (model_on)
           item.resp = model_write(item.addr, item.data, item.strb, item.at);
-        aw_first_writes += longint'(address.at < data.at);
-        w_first_writes += longint'(data.at < address.at);
         b_owed.push_back(item);
         writes_taken++;
+      end
+
+      // A write ready pulse that meets one valid alone is where a port that took the channels apart would
+      // have taken that one, so the tests count these edges
+      if (dut.u_regs.write_ready && s_axil_awvalid != s_axil_wvalid) begin
+        if (s_axil_awvalid) begin
+          lone_aw_pulses++;
+          lone_aw_at = axi_edge;
+        end else begin
+          lone_w_pulses++;
+          lone_w_at = axi_edge;
+        end
       end
 
       // valids left waiting
@@ -483,8 +493,6 @@ module nsss_port_tb;
     end
 
   task automatic check_port_drained();
-    if (aw_items.size() != 0 || w_items.size() != 0)
-      fail($sformatf("%0d AW and %0d W transfers left without their other half", aw_items.size(), w_items.size()));
     if (b_owed.size() != 0 || r_owed.size() != 0 || writes_taken != writes_answered || reads_taken != reads_answered)
       fail($sformatf("%0d writes taken, %0d answered; %0d reads taken, %0d answered", writes_taken,
                      writes_answered, reads_taken, reads_answered));
@@ -635,12 +643,13 @@ module nsss_port_tb;
   endtask
 
   // Returns at the drive point before the edge on which a request is offered: the first edge from first on
-  // that has the ready high, or first + 3 when none comes
+  // that has the ready pulse high, or first + 3 when none comes. The write readies also need both valids at
+  // the pins, so a write is aimed at the register file's pulse.
   task automatic aim_at_ready(input longint first, input bit read);
     while (axi_edge + 1 < first)
       next_edge();
     for (int i = 0; i < 3; i++) begin
-      if (read ? s_axil_arready : s_axil_wready)
+      if (read ? s_axil_arready : dut.u_regs.write_ready)
         return;
       next_edge();
     end
@@ -792,12 +801,11 @@ module nsss_port_tb;
   // Withdrawn requests and the random master
   // ---------------------------------------------------------------------------
 
-  // W alone from the first edge on that meets WREADY, then AW once W has gone. AW is offered beside W after
-  // a few edges, so that a slave that waits for AW cannot stall the master, but the write then fails as
-  // unexercised.
+  // W alone on the write ready pulse from the first edge on, then AW beside it a few edges later. Each valid
+  // stays up until its ready and falls after its handshake, so a port that takes W alone must then take AW
+  // alone as well.
   task automatic lone_data_write(input logic [7:0] addr, input logic [31:0] data, input longint first);
     longint offered, aw_at, w_at;
-    bit lone;
     aim_at_ready(first, 1'b0);
     s_axil_awaddr = UNMAPPED;
     s_axil_wdata = data;
@@ -806,42 +814,31 @@ module nsss_port_tb;
     offered = axi_edge + 1;
     aw_at = -1;
     w_at = -1;
-    lone = 1'b0;
-    while (w_at < 0) begin
+    while (aw_at < 0 || w_at < 0) begin
       next_edge();
-      if (s_axil_awvalid && aw_last == axi_edge) begin
+      if (aw_at < 0 && aw_last == axi_edge) begin
         aw_at = axi_edge;
         s_axil_awvalid = 1'b0;
+        s_axil_awaddr = UNMAPPED;
       end
-      if (w_last == axi_edge) begin
+      if (w_at < 0 && w_last == axi_edge) begin
         w_at = axi_edge;
-        lone = aw_at < 0 && !s_axil_awvalid;
         s_axil_wvalid = 1'b0;
-      end else if (axi_edge == offered + 8 && aw_at < 0) begin
+      end
+      if (aw_at < 0 && !s_axil_awvalid && axi_edge >= offered + 3) begin
         s_axil_awaddr = addr;
         s_axil_awvalid = 1'b1;
       end
     end
-    if (!lone)
-      fail($sformatf("unexercised: W offered at edge %0d was taken at edge %0d with AWVALID high, not alone",
-                     offered, w_at));
-    if (aw_at < 0) begin
-      s_axil_awaddr = addr;
-      s_axil_awvalid = 1'b1;
-      while (aw_at < 0) begin
-        next_edge();
-        if (aw_last == axi_edge)
-          aw_at = axi_edge;
-      end
-      s_axil_awvalid = 1'b0;
-    end
+    if (lone_w_at != offered)
+      fail($sformatf("unexercised: W offered alone at edge %0d met no write ready pulse", offered));
     while (b_last <= aw_at)
       next_edge();
     if (b_last_resp !== OKAY)
       fail($sformatf("write of %h to 0x%h with W first answered %s, expected OKAY", data, addr,
                      resp_name(b_last_resp)));
-    $display("%s: W offered alone at edge %0d and taken at %0d, AW taken at %0d, response at %0d", part, offered,
-             w_at, aw_at, b_last);
+    $display("%s: W offered alone on the write ready pulse at edge %0d, AW from %0d, taken at %0d, response at %0d",
+             part, offered, offered + 4, aw_at, b_last);
   endtask
 
   task automatic idle_port_withdrawal();
@@ -849,7 +846,7 @@ module nsss_port_tb;
     write_reg(ENERGY_SHIFT, 32'h15);
     write_reg(DOPPLER_STEP0, 32'h1111);
     wait_axi(4);
-    if (s_axil_awready || s_axil_wready || s_axil_arready)
+    if (s_axil_awready || s_axil_wready || s_axil_arready || dut.u_regs.write_ready)
       fail("a ready is high on an idle port");
 
     // AW and W for one edge, before any ready
@@ -998,8 +995,8 @@ module nsss_port_tb;
                                            CANDIDATE0};
   localparam int WRITE_TARGETS = 12;
 
-  // Writes with AW and W taken on different edges, per run of the random master
-  localparam int HELD_WRITES = 50;
+  // Write ready pulses that meet one valid alone, per run of the random master
+  localparam int LONE_PULSES = 50;
 
   function automatic logic [31:0] random_data(input logic [7:0] addr);
     logic [31:0] data;
@@ -1013,40 +1010,23 @@ module nsss_port_tb;
     return data;
   endfunction
 
-  // START guard. A W that transferred alone pairs with the next AW to transfer, whichever write it belongs to,
-  // and an AW that transferred alone with the next W.
-  function automatic bit start_held();
-    foreach (w_items[i])
-      if (w_items[i].strb[0] && w_items[i].data[0])
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit control_held();
-    foreach (aw_items[i])
-      if (aw_items[i].addr[7:2] == CONTROL[7:2])
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   // Each edge the master may withdraw a write or a read that is still up, or all of them at once as a master
-  // does when it is reset, or start a request. A withdrawn write drops both of its halves that have not yet
-  // transferred, since a W that no AW follows would stall the port for good. The half that did transfer pairs
-  // with the other half of the next write. A write offers AW and W together or one of them up to three edges
-  // first. Where both readies are up for the coming edge, the master often drops one valid for a few edges,
-  // so that the other channel transfers alone and is held. Address and data lines carry junk while their
-  // valid is low. Reads mostly go back to the address of a write just answered.
+  // does when it is reset, or start a request. A withdrawn write drops both valids. A write offers AW and W
+  // together or one of them up to three edges first. Where the write ready pulse is up for the coming edge
+  // with both valids, the master often drops one valid for a few edges, so that the pulse meets the other
+  // alone. Address and data lines carry junk while their valid is low. Reads mostly go back to the address
+  // of a write just answered.
   task automatic random_master(input int count);
-    int aw_delay, w_delay, withdrawn_aw, withdrawn_w, withdrawn_ar, halves, orders[3], splits[2], rejoined;
-    bit aw_up, w_up, ar_up, aw_sent, w_sent, energy_near;
-    longint first_write, first_read, first_aw_first, first_w_first, held;
+    int aw_delay, w_delay, withdrawn_aw, withdrawn_w, withdrawn_ar, orders[3], splits[2];
+    bit aw_up, w_up, ar_up, energy_near;
+    longint first_write, first_read, first_aw_alone, first_w_alone, aw_alone, w_alone;
     logic [7:0] addr, aw_addr;
     logic [31:0] w_data;
     logic [3:0] w_strb;
     first_write = writes_answered;
     first_read = reads_answered;
-    first_aw_first = aw_first_writes;
-    first_w_first = w_first_writes;
+    first_aw_alone = lone_aw_pulses;
+    first_w_alone = lone_w_pulses;
     aw_up = 1'b0;
     w_up = 1'b0;
     ar_up = 1'b0;
@@ -1055,32 +1035,21 @@ module nsss_port_tb;
     withdrawn_aw = 0;
     withdrawn_w = 0;
     withdrawn_ar = 0;
-    halves = 0;
-    aw_sent = 1'b0;
-    w_sent = 1'b0;
     orders = '{0, 0, 0};
     splits = '{0, 0};
-    rejoined = 0;
     aw_addr = '0;
     w_data = '0;
     w_strb = '0;
     while (writes_answered - first_write < count) begin
-      if (aw_up && aw_last == axi_edge) begin
+      if (aw_up && aw_last == axi_edge)
         aw_up = 1'b0;
-        aw_sent = 1'b1;
-        rejoined += int'(w_sent);
-      end
-      if (w_up && w_last == axi_edge) begin
+      if (w_up && w_last == axi_edge)
         w_up = 1'b0;
-        w_sent = 1'b1;
-        rejoined += int'(aw_sent && aw_last != axi_edge);
-      end
       if (ar_up && ar_last == axi_edge)
         ar_up = 1'b0;
 
       // withdrawals
       if ($urandom_range(63) == 0) begin
-        halves += int'((aw_up || aw_delay >= 0) && w_sent || (w_up || w_delay >= 0) && aw_sent);
         withdrawn_aw += int'(aw_up);
         withdrawn_w += int'(w_up);
         withdrawn_ar += int'(ar_up);
@@ -1091,7 +1060,6 @@ module nsss_port_tb;
         w_delay = -1;
       end
       if ((aw_up || w_up || aw_delay >= 0 || w_delay >= 0) && $urandom_range(15) == 0) begin
-        halves += int'((aw_up || aw_delay >= 0) && w_sent || (w_up || w_delay >= 0) && aw_sent);
         withdrawn_aw += int'(aw_up);
         withdrawn_w += int'(w_up);
         aw_up = 1'b0;
@@ -1107,15 +1075,9 @@ module nsss_port_tb;
       // new requests
       if (!aw_up && !w_up && aw_delay < 0 && w_delay < 0 && written.size() < 2 && $urandom_range(1) == 0) begin
         addr = TARGETS[$urandom_range(WRITE_TARGETS - 1)];
-        if (addr == CONTROL && start_held())
-          addr = THRESHOLD;
         aw_addr = addr;
         w_data = random_data(addr);
-        if (control_held())
-          w_data[0] = 1'b0;
         w_strb = $urandom_range(3) == 0 ? 4'($urandom()) : 4'hF;
-        aw_sent = 1'b0;
-        w_sent = 1'b0;
         case ($urandom_range(2))
           0: begin aw_delay = 0; w_delay = 0; orders[0]++; end
           1: begin aw_delay = 0; w_delay = $urandom_range(3, 1); orders[1]++; end
@@ -1131,8 +1093,8 @@ module nsss_port_tb;
       if (w_delay >= 0)
         w_delay--;
 
-      // one channel alone on the coming edge, the other offered again after a gap
-      if (aw_up && w_up && s_axil_awready && s_axil_wready && $urandom_range(2) != 0) begin
+      // one channel alone on the coming pulse, the other offered again after a gap
+      if (aw_up && w_up && dut.u_regs.write_ready && $urandom_range(2) != 0) begin
         if ($urandom_range(1) == 0) begin
           aw_up = 1'b0;
           aw_delay = $urandom_range(8);
@@ -1146,8 +1108,7 @@ module nsss_port_tb;
 
       // STATUS on the edges around a write of ENERGY_ADDR, to see ENERGY_READY cleared
       energy_near = model_energy_at == axi_edge ||
-                    aw_addr[7:2] == ENERGY_ADDR[7:2] && (aw_up || w_up) && (aw_up ? s_axil_awready : aw_sent) &&
-                    (w_up ? s_axil_wready : w_sent);
+                    aw_addr[7:2] == ENERGY_ADDR[7:2] && aw_up && w_up && dut.u_regs.write_ready;
       if (!ar_up && energy_near) begin
         s_axil_araddr = STATUS;
         ar_up = 1'b1;
@@ -1173,49 +1134,152 @@ module nsss_port_tb;
       next_edge();
     end
 
-    // A last withdrawal of everything still up, then the other half of a write left with one
+    // a last withdrawal of everything still up
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_arvalid = 1'b0;
     s_axil_bready = 1'b1;
     s_axil_rready = 1'b1;
-    if (w_items.size() != 0) begin
-      s_axil_awaddr = THRESHOLD;
-      s_axil_awvalid = 1'b1;
-      do
-        next_edge();
-      while (aw_last != axi_edge);
-      s_axil_awvalid = 1'b0;
-    end
-    if (aw_items.size() != 0) begin
-      s_axil_wdata = random_data(aw_items[0].addr);
-      s_axil_wstrb = 4'hF;
-      s_axil_wvalid = 1'b1;
-      do
-        next_edge();
-      while (w_last != axi_edge);
-      s_axil_wvalid = 1'b0;
-    end
     wait_axi(ENERGY_SETTLE + 1);
     check_port_drained();
     for (int i = 0; i < 15; i++) begin
       logic [31:0] data;
       read_reg(TARGETS[i] == UNMAPPED ? THRESHOLD : TARGETS[i], data);
     end
-    held = aw_first_writes - first_aw_first + w_first_writes - first_w_first;
-    $display("%s: %0d writes and %0d reads answered, each checked against the register model; %0d AW, %0d W and %0d AR valids withdrawn, %0d writes withdrawn after one half had transferred; %0d writes offered with AW and W together, %0d with AW first, %0d with W first",
+    aw_alone = lone_aw_pulses - first_aw_alone;
+    w_alone = lone_w_pulses - first_w_alone;
+    $display("%s: %0d writes and %0d reads answered, each checked against the register model; %0d AW, %0d W and %0d AR valids withdrawn; %0d writes offered with AW and W together, %0d with AW first, %0d with W first",
              part, writes_answered - first_write, reads_answered - first_read, withdrawn_aw, withdrawn_w,
-             withdrawn_ar, halves, orders[0], orders[1], orders[2]);
-    $display("%s: %0d writes taken with AW and W on different edges, %0d with AW first and %0d with W first; AW alone on a ready %0d times and W alone %0d times, %0d writes completed by their own other half; %0d writes of CONTROL and %0d of ENERGY_ADDR taken, %0d reads of settled energy registers, %0d of STATUS with ENERGY_READY cleared",
-             part, held, aw_first_writes - first_aw_first, w_first_writes - first_w_first, splits[0], splits[1],
-             rejoined, model_control_writes, model_energy_writes, energy_checked, energy_cleared);
+             withdrawn_ar, orders[0], orders[1], orders[2]);
+    $display("%s: the write ready pulse met AW alone %0d times and W alone %0d times, %0d and %0d of them after the master dropped the other valid; %0d writes of CONTROL and %0d of ENERGY_ADDR taken, %0d reads of settled energy registers, %0d of STATUS with ENERGY_READY cleared",
+             part, aw_alone, w_alone, splits[0], splits[1], model_control_writes, model_energy_writes,
+             energy_checked, energy_cleared);
     if (withdrawn_aw == 0 || withdrawn_w == 0 || withdrawn_ar == 0 || orders[1] == 0 || orders[2] == 0)
       fail("unexercised: a kind of withdrawal or an order of AW and W never came up");
-    if (held < HELD_WRITES || aw_first_writes == first_aw_first || w_first_writes == first_w_first)
-      fail($sformatf("unexercised: %0d writes with one channel held, expected %0d or more with both orders", held,
-                     HELD_WRITES));
+    if (aw_alone + w_alone < LONE_PULSES || aw_alone == 0 || w_alone == 0)
+      fail($sformatf("unexercised: the write ready pulse met one valid alone %0d times (AW %0d, W %0d), expected %0d or more with both",
+                     aw_alone + w_alone, aw_alone, w_alone, LONE_PULSES));
     if (model_control_writes == 0 || model_energy_writes == 0 || energy_checked == 0 || energy_cleared == 0)
       fail("unexercised: no write of CONTROL or ENERGY_ADDR, or no read of ENERGY_READY cleared or settled");
+  endtask
+
+  // A write X that is withdrawn on an idle port still raises a write ready pulse two edges later. On it
+  // write Y offers one channel alone and the other from two edges later, and then withdraws both, or its
+  // master is reset after the one channel. Write Z then offers its channels in the order given. A port that
+  // takes Y's lone channel pairs it with Z's other channel, so Z goes to Y's register or takes Y's data,
+  // and Z's last channel hangs. X and Y must leave nothing, and Z must be taken with its own address and
+  // data and answered once.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    logic [7:0]  addr;
+    logic [31:0] data;
+    longint      aw_from, aw_until, w_from, w_until;
+    longint      aw_at, w_at;
+  } scheduled_write_t;
+
+  task automatic lone_pulse_case(input bit y_aw_first, input bit y_reset, input int z_order);
+    string z_text[3] = '{"W first", "AW and W together", "AW first"};
+    string y_channel, y_end;
+    scheduled_write_t writes[3];
+    longint n, offset, z_first, z_second, answered_before, lone_before;
+    int aw_owner, w_owner;
+
+    // setup
+    y_channel = "W";
+    if (y_aw_first)
+      y_channel = "AW";
+    y_end = "withdrawn";
+    if (y_reset)
+      y_end = "its master reset";
+    model_reset();
+    full_reset();
+    begin_part($sformatf("Y's %s alone on a withdrawn write's pulse, then %s, Z with %s", y_channel, y_end,
+                         z_text[z_order]));
+    write_reg(THRESHOLD, 32'h111);
+    write_reg(DOPPLER_STEP0, 32'h222);
+    wait_axi(4);
+    if (s_axil_awready || s_axil_wready || dut.u_regs.write_ready || s_axil_bvalid)
+      fail("port not idle before write X");
+
+    // edges relative to n, on which X's valids are up
+    z_first = y_reset ? 8 : 7;
+    z_second = z_order == 1 ? z_first : z_first + 2;
+    writes[0] = '{addr: ENERGY_SHIFT, data: 32'h3F, aw_from: 0, aw_until: 0, w_from: 0, w_until: 0,
+                  aw_at: -1, w_at: -1};
+    writes[1] = '{addr: THRESHOLD, data: 32'h333, aw_from: y_aw_first ? 2 : 4, aw_until: 5,
+                  w_from: y_aw_first ? 4 : 2, w_until: 5, aw_at: -1, w_at: -1};
+    if (y_reset) begin
+      writes[1].aw_until = y_aw_first ? 2 : -1;
+      writes[1].w_until = y_aw_first ? -1 : 2;
+    end
+    writes[2] = '{addr: DOPPLER_STEP0, data: 32'h444, aw_from: z_order == 0 ? z_second : z_first, aw_until: NEVER,
+                  w_from: z_order == 0 ? z_first : z_second, w_until: NEVER, aw_at: -1, w_at: -1};
+    n = axi_edge + 1;
+    answered_before = writes_answered;
+    lone_before = y_aw_first ? lone_aw_pulses : lone_w_pulses;
+
+    // Each valid is up within its window until its handshake. Lines carry junk while their valid is low.
+    while (writes[2].aw_at < 0 || writes[2].w_at < 0) begin
+      offset = axi_edge + 1 - n;
+      aw_owner = -1;
+      w_owner = -1;
+      foreach (writes[i]) begin
+        if (writes[i].aw_at < 0 && offset >= writes[i].aw_from && offset <= writes[i].aw_until)
+          aw_owner = i;
+        if (writes[i].w_at < 0 && offset >= writes[i].w_from && offset <= writes[i].w_until)
+          w_owner = i;
+      end
+      s_axil_awaddr = aw_owner < 0 ? UNMAPPED : writes[aw_owner].addr;
+      s_axil_wdata = w_owner < 0 ? 32'hDEAD_0000 | 32'(offset) : writes[w_owner].data;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = aw_owner >= 0;
+      s_axil_wvalid = w_owner >= 0;
+      next_edge();
+      if (aw_owner >= 0 && aw_last == axi_edge)
+        writes[aw_owner].aw_at = axi_edge;
+      if (w_owner >= 0 && w_last == axi_edge)
+        writes[w_owner].w_at = axi_edge;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = UNMAPPED;
+
+    // Z answered once, X and Y never taken
+    if ((y_aw_first ? lone_aw_at : lone_w_at) != n + 2 || (y_aw_first ? lone_aw_pulses : lone_w_pulses) == lone_before)
+      fail($sformatf("unexercised: Y's %s offered alone at edge %0d met no write ready pulse", y_channel, n + 2));
+    if (writes[0].aw_at >= 0 || writes[0].w_at >= 0 || writes[1].aw_at >= 0 || writes[1].w_at >= 0)
+      fail($sformatf("X taken at edges %0d and %0d, Y at %0d and %0d, expected neither", writes[0].aw_at,
+                     writes[0].w_at, writes[1].aw_at, writes[1].w_at));
+    while (b_last <= writes[2].aw_at)
+      next_edge();
+    if (b_last_resp !== OKAY)
+      fail($sformatf("write Z answered %s, expected OKAY", resp_name(b_last_resp)));
+    $display("%s: X up at edge %0d (n), Y's %s alone on the write ready pulse at n+2, Z taken at n%s and answered at n%s",
+             part, n, y_channel, signed_text(writes[2].aw_at - n), signed_text(b_last - n));
+    wait_axi(16);
+    if (writes_answered - answered_before != 1)
+      fail($sformatf("%0d write responses since X, expected Z's alone", writes_answered - answered_before));
+
+    read_expect(THRESHOLD, 32'h111, '1, "THRESHOLD after the withdrawn write Y");
+    read_expect(DOPPLER_STEP0, 32'h444, '1, "DOPPLER_STEP0 after write Z");
+    read_expect(ENERGY_SHIFT, 32'h0, '1, "ENERGY_SHIFT after the withdrawn write X");
+    write_reg(ENERGY_SHIFT, 32'h15);
+    read_expect(ENERGY_SHIFT, 32'h15, '1, "ENERGY_SHIFT after a later write");
+    check_port_drained();
+    if (irq_rise >= 0)
+      fail($sformatf("irq rose at edge %0d without a run", irq_rise));
+  endtask
+
+  task automatic test_lone_pulse(input bit y_aw_first, input bit y_reset);
+    model_on = 1'b1;
+    for (int order = 0; order < 3; order++)
+      lone_pulse_case(y_aw_first, y_reset, order);
+  endtask
+
+  task automatic test_master_reset();
+    test_lone_pulse(1'b1, 1'b1);
+    test_lone_pulse(1'b0, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1427,7 +1491,8 @@ module nsss_port_tb;
     $display("nsss_port_tb: test %s, seed %0d, core_clk %.5f ns, %0d lanes, case %s, irq on ABORTED %s", test_name,
              seed, period_ns, LANES, case_name, abort_term);
     if (!(test_name inside {"write_withdrawn_idle", "write_withdrawn_busy", "read_withdrawn_busy", "random_master",
-                            "done_w1c", "aborted_w1c", "short_reset"}))
+                            "pulse_aw_alone", "pulse_w_alone", "pulse_master_reset", "done_w1c", "aborted_w1c",
+                            "short_reset"}))
       fail($sformatf("unknown test '%s'", test_name));
     if (pulse < 1 || pulse > 2)
       fail($sformatf("pulse of %0d core edges, expected 1 or 2", pulse));
@@ -1450,6 +1515,9 @@ module nsss_port_tb;
       "write_withdrawn_busy": begin test_port("write withdrawn behind a response");   finish_test(); end
       "read_withdrawn_busy":  begin test_port("read withdrawn behind a response");    finish_test(); end
       "random_master":        begin test_port("random master");                       finish_test(); end
+      "pulse_aw_alone":       begin test_lone_pulse(1'b1, 1'b0);                      finish_test(); end
+      "pulse_w_alone":        begin test_lone_pulse(1'b0, 1'b0);                      finish_test(); end
+      "pulse_master_reset":   begin test_master_reset();                              finish_test(); end
       default: ;
     endcase
   end

@@ -186,8 +186,8 @@ small ungated branch sees an edge: a trunk gate on each clock above every
 unit gate, hold gates for the control's and the register file's registers
 that hold through the wait, and most spare flip-flops on the gated branch
 of the unit around them (specification and plan, "Clock gating" and "Spare
-cells"; design review findings H1 to H5). It also carries three repairs of
-the register port and the control (design review D1 to D3).
+cells"; design review findings H1 to H5). It also carries the repairs of
+the register port and the control (design review D1 to D4).
 
 Closed, at the commits after 42b4f6d:
 
@@ -221,36 +221,40 @@ Closed, at the commits after 42b4f6d:
 - The energy goals at release 1.2's figures (r25) in all three
   configurations.
 
-- The register port repairs (c8705ed). A write channel that transfers
-  alone after a withdrawn request is held until the other arrives, instead
-  of being lost with the channel hung; a read returns the register at the
-  address that transferred with it, as the registers stand after its
-  handshake edge; a W1C of `DONE` or `ABORTED` leaves the bit set when the
-  hardware sets it on the write's handshake edge or the next; and the
-  control ignores the back end's flags and the peak unit's read request
-  until the back end leaves reset, so a one-cycle core reset in the peak
-  search no longer fires the control's hold-gate assertion. Revision 3's
-  patch is rebased onto the repaired file, so all three revisions carry
-  them. The interface description states the new rules
-  (`doc/interface.rst`, "Handshakes of the register file" and "Register
-  file").
+- The register port repairs. Both write readies are one ready pulse gated
+  by both write valids at the pins (aa59c95), so a write transfers whole or
+  not at all, and a write withdrawn before it is taken leaves nothing
+  behind; a read returns the register at the address that transferred with
+  it, as the registers stand after its handshake edge; a W1C of `DONE` or
+  `ABORTED` leaves the bit set when the hardware sets it on the write's
+  handshake edge or the next; and the control ignores the back end's flags
+  and the peak unit's read request until the back end leaves reset, so a
+  one-cycle core reset in the peak search no longer fires the control's
+  hold-gate assertion. Revision 3's patch is rebased onto the repaired
+  file, so all three revisions carry them. The interface description
+  states the rules (`doc/interface.rst`, "Ports", "Handshakes of the
+  register file" and "Register file"), and the plan gives the pin-to-pin
+  budget of the two write readies (361.7 ps at 1105.92 MHz).
 - The directed port test (`tb/nsss_port_tb.sv`, `make port-test`,
   `port-test-r3`, in `make ci`): writes withdrawn on an idle port and
   behind a held response followed by a W offered alone, a read withdrawn
   behind a held response followed by a read on the stale ready, a random
-  master that withdraws requests, W1C sweeps over the edge that sets `DONE`
-  and `ABORTED`, and core resets of one and two cycles before `DONE`, at 3
-  and 5 lanes and on revision 3. All 27 runs pass on the repaired RTL. On
-  the RTL before the repairs (8b868c9) every run fails except the two-cycle
-  resets, which the back end's later release already covered.
-- The port test's random master also writes `CONTROL` (enable bits only,
-  never `START`) and `ENERGY_ADDR`, and checks `ENERGY_READY`,
-  `ENERGY_LO` and `ENERGY_HI` against bank contents that the test loads.
-  It holds one write channel in 255 to 284 of its 400 writes, with AW
-  first and W first, and fails below 50. It fails on the RTL before the
-  repairs and on copies of the register file that reload a held channel's
-  pin register, keep `ENERGY_READY` through a new `ENERGY_ADDR`, or write
-  `IRQ_ENABLE` without `wstrb[0]`.
+  master that withdraws requests, a write whose address or data alone meets
+  the ready pulse of a withdrawn write and is then withdrawn or its master
+  reset (each with the next write's channels in three orders), W1C sweeps
+  over the edge that sets `DONE` and `ABORTED`, and core resets of one and
+  two cycles before `DONE`, at 3 and 5 lanes and on revision 3. A bus
+  monitor in every run fails when one write channel transfers without the
+  other, or a write ready is high without both valids. All 36 runs pass on
+  aa59c95. On ae5ad69 (the held-channel repair) 14 of 24 revision-1 runs
+  and 7 of 12 revision-3 runs fail, every run with a withdrawn write among
+  them; on 8b868c9 (before the repairs) 22 of 24 and 11 of 12 fail.
+- The random master also writes `CONTROL` (enable bits only, never
+  `START`) and `ENERGY_ADDR`, and checks `ENERGY_READY`, `ENERGY_LO` and
+  `ENERGY_HI` against bank contents that the test loads. It drops one
+  write valid while the ready pulse is up, so the pulse meets AW alone 463
+  times and W alone 431 times (seed 1), and it fails below 50 of either
+  sum.
 - The interface description's open points: the interrupt's timing after a
   write, the response timing, the range rule on the whole 32-bit value,
   the abort term's edge in revision 3, the `BUSY` that a request on the
@@ -314,6 +318,16 @@ Weaknesses found and left:
   runs cover it, also when the pin is low for almost two periods but one
   edge samples it. A sweep of a two-edge pulse over every core edge of the
   peak search on 8b868c9 (8,409 runs) fired no assertion.
+- The port test's runs on ae5ad69 need one added line (`write_ready` as
+  the OR of that RTL's two readies), since the bench reads the ready pulse
+  by hierarchical path. Each directed run of a moved channel loops over
+  the next write's three orders and stops at the first failure, so on the
+  old RTL only the first order was seen to fail in `make`; the other two
+  failed in a copy of the bench that runs one order at a time. The
+  directed runs expect the pulse of a withdrawn write two edges after its
+  valids on an idle port. A moved channel together with a core reset, with
+  partial strobes, or behind a held response is not run, and the bus
+  monitor samples at edges only.
 - The random master never starts a run, so `DONE` and `ABORTED` under
   random traffic are not covered. Between 4 and 16 axi cycles after an
   `ENERGY_ADDR` write the energy registers are not compared, and the bank
