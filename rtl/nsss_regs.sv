@@ -1,8 +1,9 @@
 // AXI4-Lite register file, candidate stream and interrupt in the axi_clk domain.
-// Every AXI input but the three ready inputs is registered at its pin, so a request
-// is seen one cycle late. A write is answered with one ready pulse that both channels
-// share, gated by both valids at the pins, so the address and data transfer together
-// or not at all. A read is answered with a one-cycle ready pulse, and the registered
+// Every AXI input but the three ready inputs and the two write valids is registered
+// at its pin, so a request is seen one cycle late. The write valids also raise the
+// write ready pulse straight from the pins: both readies are that one flip-flop, so the
+// address and data transfer together or not at all, and every output comes from a
+// flip-flop. A read is answered with a one-cycle ready pulse, and the registered
 // valid tells in the next cycle whether the pulse met a valid. A request acts on the
 // registers as they stand after its handshake edge, and its response comes three
 // cycles after it.
@@ -145,9 +146,9 @@ module nsss_regs (
 
   assign core_resetting = core_hold | core_in_reset;
 
-  // Write channels. Both readies are the one ready pulse gated by both valids
-  // at the pins, so a write transfers whole or not at all, and a request whose
-  // valids have fallen since they were registered meets no ready. The cycle
+  // Write channels. Both readies are one ready pulse, raised at an edge that
+  // sees both write valids high at the pins, so the pulse meets the same write
+  // at the next edge, or no valid if the master was reset in between. The cycle
   // after the pulse sees in the registered valids whether the write was taken.
   logic write_ready;
   logic write_ready_last;
@@ -156,13 +157,15 @@ module nsss_regs (
 
   assign write_taken = write_ready_last & aw_valid & w_valid;
 
-  // The stale valids of the deciding cycle must not raise a second pulse
+  // In the deciding cycle the write is not yet pending: write_ready_last keeps
+  // the valids then at the pins from raising a second pulse
   always_ff @(posedge clk) begin
     if (rst_early) begin
       write_ready <= 1'b0;
       write_ready_last <= 1'b0;
     end else begin
-      write_ready <= aw_valid & w_valid & ~write_ready & ~write_ready_last & ~write_pending & ~core_hold;
+      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_ready_last & ~write_pending
+                     & ~core_hold;
       write_ready_last <= write_ready;
     end
   end
@@ -692,9 +695,8 @@ module nsss_regs (
     end
   end
 
-  // Both valids at the pins, so that neither channel transfers alone
-  assign s_axil_awready = write_ready & s_axil_awvalid & s_axil_wvalid;
-  assign s_axil_wready = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready = write_ready;
   assign s_axil_arready = read_ready;
 
   // Candidate packet

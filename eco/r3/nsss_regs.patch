@@ -1,6 +1,6 @@
 --- a/rtl/nsss_regs.sv
 +++ b/rtl/nsss_regs.sv
-@@ -117,6 +117,7 @@
+@@ -118,6 +118,7 @@
    logic             aborted;
    logic             energy_ready;
    logic             irq_enable;
@@ -8,7 +8,7 @@
    logic [6:0]       occurrences;
    logic [15:0]      threshold;
    logic [5:0]       energy_shift;
-@@ -334,6 +335,7 @@
+@@ -337,6 +338,7 @@
  
    // Registers that hold between accesses
    logic             irq_enable_next;
@@ -16,7 +16,7 @@
    logic             start_req_next;
    logic             done_ack_next;
    logic [3:0][31:0] candidate_next;
-@@ -359,10 +361,14 @@
+@@ -362,10 +364,14 @@
  
    always_comb begin
      irq_enable_next = irq_enable;
@@ -33,7 +33,7 @@
    end
  
    // Run start
-@@ -541,6 +547,7 @@
+@@ -544,6 +550,7 @@
  
    always_ff @(posedge hold_clk) begin
      irq_enable <= irq_enable_next;
@@ -41,7 +41,7 @@
      start_req <= start_req_next;
      done_ack <= done_ack_next;
      candidate <= candidate_next;
-@@ -588,11 +595,11 @@
+@@ -591,11 +598,11 @@
    // Gate closed: no register behind it would take a new value
    always @(posedge clk) begin
      if (!(hold_open || rst || scan_en)) begin
@@ -55,7 +55,7 @@
                     dropped_copy, progress_copy, cycles_copy, interval_copy, rb_req, rb_wanted, energy_ready,
                     energy_lo, energy_hi, rb_word})
          else $fatal(1, "u_regs: hold gate closed with a change of a held register");
-@@ -643,7 +650,7 @@
+@@ -646,7 +653,7 @@
      read_value = 32'd0;
      read_error = 1'b0;
      case (read_word)
@@ -64,7 +64,7 @@
        ADDR_STATUS:              read_value[3:0] = {energy_ready, aborted, done, busy};
        ADDR_OCCURRENCES:         read_value[6:0] = occurrences;
        ADDR_THRESHOLD:           read_value[15:0] = threshold;
-@@ -724,11 +731,13 @@
+@@ -726,11 +733,13 @@
        m_axis_tdata <= candidate[beat + 2'd1];
    end
  
