@@ -1,12 +1,11 @@
 // AXI4-Lite register file, candidate stream and interrupt in the axi_clk domain.
-// Every AXI input but the three ready inputs and the two write valids is registered
-// at its pin, so a request is seen one cycle late. The write valids also raise the
-// write ready pulse straight from the pins: both readies are that one flip-flop, so the
-// address and data transfer together or not at all, and every output comes from a
-// flip-flop. A read is answered with a one-cycle ready pulse, and the registered
-// valid tells in the next cycle whether the pulse met a valid. A request acts on the
-// registers as they stand after its handshake edge, and its response comes three
-// cycles after it.
+// Every AXI input but the three ready inputs is registered at its pin, so a request
+// is seen one cycle late. Both write readies are one flip-flop, which the write valids
+// also gate at the pins, so the address and data transfer together or not at all and
+// every output comes from a flip-flop. A read is answered with a one-cycle ready pulse,
+// and the registered valid tells in the next cycle whether the pulse met a valid. A
+// request acts on the registers as they stand after its handshake edge, and its
+// response comes three cycles after it.
 // Runs, results and energy readback are exchanged with nsss_control through
 // four-phase level handshakes. The port side stays on the free clock; the registers
 // that hold between accesses sit behind a hold gate, and a trunk gate above it and
@@ -147,9 +146,10 @@ module nsss_regs (
   assign core_resetting = core_hold | core_in_reset;
 
   // Write channels. Both readies are one ready pulse, raised at an edge that
-  // sees both write valids high at the pins, so the pulse meets the same write
-  // at the next edge, or no valid if the master was reset in between. The cycle
-  // after the pulse sees in the registered valids whether the write was taken.
+  // sees both write valids high at the pins and in their pin registers, so it
+  // comes as late as the read ready. The pulse meets the same write at the next
+  // edge, or no valid if the master was reset in between. The cycle after the
+  // pulse sees in the registered valids whether the write was taken.
   logic write_ready;
   logic write_ready_last;
   logic write_pending;
@@ -164,8 +164,8 @@ module nsss_regs (
       write_ready <= 1'b0;
       write_ready_last <= 1'b0;
     end else begin
-      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_ready_last & ~write_pending
-                     & ~core_hold;
+      write_ready <= aw_valid & w_valid & s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_ready_last
+                     & ~write_pending & ~core_hold;
       write_ready_last <= write_ready;
     end
   end

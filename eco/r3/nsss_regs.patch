@@ -1,6 +1,6 @@
 --- a/rtl/nsss_regs.sv
 +++ b/rtl/nsss_regs.sv
-@@ -118,6 +118,7 @@
+@@ -117,6 +117,7 @@
    logic             aborted;
    logic             energy_ready;
    logic             irq_enable;
