@@ -29,7 +29,8 @@ First review
      - serious
      - ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` drive their
        channel's output register enables directly. Every other input is
-       registered at its pin.
+       registered at its pin, and the two write valids also raise the
+       write ready pulse (D5).
      - ``backpressure``: ready held high and random, one beat or response
        counted per handshake
    * - R2
@@ -521,8 +522,10 @@ register file against the interface description and AXI4.
        read was answered for the address of the edge before its transfer
        (SLVERR for 0x94, or the value of ``THRESHOLD``).
      - serious
-     - Both write readies are one ready pulse gated by both valids at the
-       pins, so a write transfers whole or not at all (D4). A read returns
+     - Both write readies are one flip-flop, raised for one cycle by an
+       edge that sees both write valids high at the pins. The next edge
+       meets the same write whole, or no valid if the master was reset, so
+       a write transfers whole or not at all (D4, D5). A read returns
        the register at the address that transferred with it (interface
        description, "Handshakes of the register file").
      - The directed port test (``make port-test``, ``tb/nsss_port_tb.sv``):
@@ -563,3 +566,16 @@ register file against the interface description and AXI4.
      - The port test's runs of a withdrawn write with one channel moved,
        in both orders and with the master reset, and the bus monitor's
        check that the two write channels always transfer together
+   * - D5
+     - The fix of D4 gated both write readies by both write valids at the
+       pins, a path from inputs to outputs that AXI forbids (AMBA AXI
+       protocol specification, section A3.1.1 "Clock"). The readies rose
+       with valids that rose between edges, and fell between edges when a
+       reset master dropped its valids.
+     - serious
+     - The write ready flip-flop drives both readies (D1's fix), so every
+       output comes from a flip-flop.
+     - The port test's runs with the valids changed between ``axi_clk``
+       edges, its monitor that every output changes only on a rising edge
+       of its clock, and the hand-off check's verdict that no model arc
+       runs from an input to an output

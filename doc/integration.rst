@@ -311,11 +311,11 @@ at SS added to each input delay and taken from each output delay.
 The block was timed with every input driven by ``BUFx4_ASAP7_75t_L`` and
 with a load of 5 fF on every port, inputs included. Every input but
 ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` is registered at
-its pin, and each port has its own buffer at the pin (sign-off, r10). Every
-output comes from a flip-flop but ``s_axil_awready`` and ``s_axil_wready``,
-which are also gated by ``s_axil_awvalid`` and ``s_axil_wvalid``, so the
-models hold an arc from each write valid to each write ready. The top must
-leave that path the period less both 40% budgets. A top that drives or loads the pins
+its pin, ``s_axil_awvalid`` and ``s_axil_wvalid`` also feed the write ready
+flip-flop through one gate, and each port has its own buffer at the pin
+(sign-off, r10). Every
+output comes from a flip-flop, so the models hold no arc from an input to an
+output, and the hand-off check fails on one. A top that drives or loads the pins
 otherwise must time them again with the hand-off views.
 
 The Liberty models come from OpenSTA's ``write_timing_model``, run on the

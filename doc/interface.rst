@@ -82,10 +82,10 @@ Ports
 -----
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` is
-registered at its pin. Every output comes straight from a flip-flop, except
-``s_axil_awready`` and ``s_axil_wready``, which are a flip-flop gated by
-``s_axil_awvalid`` and ``s_axil_wvalid``. All ports are timed to the rising
-edge of their clock.
+registered at its pin, and ``s_axil_awvalid`` and ``s_axil_wvalid`` also feed
+the write ready flip-flop through one gate. Every output comes straight from a
+flip-flop, so no input reaches an output through logic. All ports are timed to
+the rising edge of their clock.
 
 .. list-table::
    :header-rows: 1
@@ -411,22 +411,22 @@ first cannot see.
 Handshakes of the register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen, the
-block opens a ready cycle for the write. In it ``s_axil_awready`` and
-``s_axil_wready`` are both high while both valids are high, and both low
-otherwise, so the address and the data of a write always transfer on the
-same edge. The write is taken on the edge that ends the ready cycle. The block takes one write at a
-time. The next write is not taken until the response of the previous one has
-been accepted on the B channel. Reads work the same way on the AR and R
-channels, independently of writes, with ``s_axil_arready`` high for the
-whole ready cycle. A response can be taken at the earliest on
+Once both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen, the block
+raises ``s_axil_awready`` and ``s_axil_wready`` together for one cycle,
+provided both valids are still high at the edge that raises them. The
+address and the data of a write therefore always transfer on the same edge,
+the one that ends the ready cycle. The block takes one write at a time. The
+next write is not taken until the response of the previous one has been
+accepted on the B channel. Reads work the same way on the AR and R channels,
+independently of writes, with ``s_axil_arready`` raised once
+``s_axil_arvalid`` has been seen. A response can be taken at the earliest on
 the third ``axi_clk`` edge after the edge that takes its request.
 
-A ready cycle opened for a request that has since been withdrawn serves
-whatever the pins show at its edge. A read there is taken with the address
-that transfers. A write there is taken only if both its valids are high, so
-one channel of a write never transfers alone, and a write that is withdrawn
-before it is taken leaves nothing behind.
+A master that is reset holds its valids low at the next edge. The write
+readies raised for its write then meet no valid, so nothing transfers and
+the write leaves nothing behind. A read ready cycle raised for a withdrawn
+read serves whatever the pins show at its edge, and a read taken there is
+answered for the address that transfers with it.
 
 A write takes effect on the edge after the edge that takes it. A read returns
 the register at the address that transferred with it, as the registers stand

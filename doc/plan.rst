@@ -427,12 +427,11 @@ the pin.
      - 4,000
      - 6,000
 
-``s_axil_awready`` and ``s_axil_wready`` are gated by the two write valids
-at the pins, so that a write transfers whole or not at all (interface
-description, "Handshakes of the register file"). That path from pin to pin
-gets the period less both 40% budgets, 361.7 ps at 1105.92 MHz and 347.2 ps
-at 1152 MHz, less the setup uncertainty, for an input buffer, one gate and
-an output buffer between neighbouring pins on the south edge.
+``s_axil_awvalid`` and ``s_axil_wvalid`` pass one gate into the write ready
+flip-flop, which drives both write readies (interface description,
+"Handshakes of the register file"). That input path gets the 60% of the
+period left after its budget, as every input registered at its pin does,
+and no path runs from one port to another.
 
 The ECO may touch 4% of the standard-cell instances, about 3,570 of the
 89,306 cells after synthesis, against 1,728 accumulator endpoints in the

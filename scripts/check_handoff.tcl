@@ -159,6 +159,21 @@ proc check_model {name library path timed args} {
   }
   verdict $name/arcs [expr {[dict size $::timed_ports] && ![llength $bare]}] \
     "[dict size $::timed_ports] timed ports, [llength $bare] without their arc [lrange $bare 0 9]; arcs by role: $roles"
+
+  # Every output comes from a flip-flop, so no arc may start at a data input
+  set through {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    if {$from eq "NULL" || [$from name] in {core_clk axi_clk}} {
+      continue
+    }
+    set to [[$arc_set to] name]
+    if {[dict exists $bits $to] && [dict get $bits $to] eq "output"} {
+      lappend through "[$from name] to $to ([$arc_set role])"
+    }
+  }
+  verdict $name/through [expr {![llength $through]}] \
+    "[llength $through] arcs from an input to an output [lrange $through 0 9]"
   return $cell
 }
 

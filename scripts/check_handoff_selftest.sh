@@ -90,6 +90,23 @@ mv "$dir/nsss_FF.lib.new" "$dir/nsss_FF.lib"
 run_check "$sta" models "$dir" "$work/models.log"
 expect models "$work/models.log" models/corners
 
+# FF model with an arc from a write valid to a write ready
+dir=$(fresh through)
+damage "$dir" nsss_FF.lib awk '
+  { print }
+  /^    pin\("s_axil_awready"\) \{/ {
+    print "      timing() {"
+    print "        related_pin : \"s_axil_awvalid\" ;"
+    print "        timing_sense : positive_unate ;"
+    print "        cell_rise(scalar) { values(\"20\") ; }"
+    print "        cell_fall(scalar) { values(\"20\") ; }"
+    print "        rise_transition(scalar) { values(\"10\") ; }"
+    print "        fall_transition(scalar) { values(\"10\") ; }"
+    print "      }"
+  }'
+run_check "$sta" models "$dir" "$work/through.log"
+expect through "$work/through.log" lib/FF/through
+
 # Shift models: SS without the arcs of scan_in, FF with scan_out[7] on the
 # other clock; and without the FF model
 dir=$(fresh shift_models)
