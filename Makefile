@@ -22,7 +22,7 @@ endif
 
 .PHONY: all synth floorplan gplace place ci-flow ci-place ci-selftest ci-polarity spares spares-selftest cts route finish signoff clean-flow FORCE \
   tables vectors model-check ci-function ci-r3 ci-early ci digests \
-  signoff-revision1 signoff-revisions-2-3 signoff-revision2 signoff-revision3 release
+  signoff-revision1 signoff-revisions-2-3 signoff-revision2 signoff-revision3 release commit-times
 all: place
 
 # A stage's log goes to BUILD_DIR, its run time to runtimes.txt
@@ -228,6 +228,12 @@ signoff-revision3:
 # record check compares with the committed runs/signoff.csv.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# A fresh clone dates every file at the clone. Dated at their last commits
+# instead, the sources leave the stages of a kept build folder current unless
+# a later commit changed their inputs.
+commit-times:
+	python3 scripts/commit_times.py
 
 # SHA-256 of every stage output, for the run record, so that a repeat on
 # another host can find the first stage where the two builds part

@@ -281,3 +281,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router); revision 3's new route check failed one attempt on a corner-spacing violation on M2
      - record in r29_release13_interrupted.rst; build folder lost with the host
+   * - r30 (release 1.3 with the write channels that transfer together, make release at 10 threads on a clean clone; stopped with the host)
+     - aa59c95
+     - GDS of revision 1; revision 1's sign-off had passed 25 items when the host stopped; revisions 2 and 3 not signed off
+     - +14.3 at 904.22 ps, +1.6 at 868.05 ps (closure's extraction); revision 2 +7.2 at 868.05 ps (own figures)
+     - +6.2 (closure), +6.5 (revision 2) at FF, own figures
+     -
+     - 0
+     - 0 (router)
+     - record in r30_release13_interrupted.rst; build folder lost with the host
