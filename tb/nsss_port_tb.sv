@@ -131,16 +131,22 @@ module nsss_port_tb;
   longint watchdog_cycles = 64'd4_000_000;
 
   // clocks
-  // The axi_clk edge is set before the core_clk edge, so a process woken by core_clk already sees it.
+  // The axi_clk edge is set before the core_clk edge, so a process woken by core_clk already sees it. The time
+  // of a rising edge is noted before the edge, for the output timing monitor.
+  realtime axi_rise_at = -1.0, core_rise_at = -1.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
+      axi_rise_at = $realtime;
+      core_rise_at = $realtime;
       axi_clk = 1'b1;
       core_clk = 1'b1;
       #(period_ns / 2.0);
       core_clk = 1'b0;
       #(period_ns / 2.0);
+      core_rise_at = $realtime;
       axi_clk = 1'b0;
       core_clk = 1'b1;
       #(period_ns / 2.0);
@@ -333,6 +339,8 @@ module nsss_port_tb;
   logic [31:0] r_last_data;
   longint      writes_taken = 0, writes_answered = 0, reads_taken = 0, reads_answered = 0;
   longint      lone_aw_pulses = 0, lone_w_pulses = 0, lone_aw_at = -1, lone_w_at = -1;
+  longint      aw_alone_edges = 0, w_alone_edges = 0, aw_alone_at = -1, w_alone_at = -1;
+  longint      unmet_readies = 0, unmet_ready_at = -1;
   longint      aw_waited = 0, w_waited = 0, ar_waited = 0;
   bit          b_hold = 1'b0, r_hold = 1'b0;
   logic [1:0]  b_hold_resp, r_hold_resp;
@@ -374,9 +382,6 @@ module nsss_port_tb;
     if (w_hs && !aw_hs)
       fail($sformatf("W transferred alone: AWVALID %b AWREADY %b, WVALID %b WREADY %b", s_axil_awvalid,
                      s_axil_awready, s_axil_wvalid, s_axil_wready));
-    if ((s_axil_awready || s_axil_wready) && !(s_axil_awvalid && s_axil_wvalid))
-      fail($sformatf("AWREADY %b and WREADY %b with AWVALID %b and WVALID %b, expected both valids high",
-                     s_axil_awready, s_axil_wready, s_axil_awvalid, s_axil_wvalid));
 
     if (!checking) begin
       b_owed.delete();
@@ -463,6 +468,21 @@ module nsss_port_tb;
         end
       end
 
+      // one valid alone with the write readies low, and write readies that meet no valid
+      if (s_axil_awvalid != s_axil_wvalid && !s_axil_awready && !s_axil_wready) begin
+        if (s_axil_awvalid) begin
+          aw_alone_edges++;
+          aw_alone_at = axi_edge;
+        end else begin
+          w_alone_edges++;
+          w_alone_at = axi_edge;
+        end
+      end
+      if (s_axil_awready && s_axil_wready && !s_axil_awvalid && !s_axil_wvalid) begin
+        unmet_readies++;
+        unmet_ready_at = axi_edge;
+      end
+
       // valids left waiting
       aw_waited = s_axil_awvalid && !aw_hs ? aw_waited + 1 : 0;
       w_waited = s_axil_wvalid && !w_hs ? w_waited + 1 : 0;
@@ -497,6 +517,74 @@ module nsss_port_tb;
       fail($sformatf("%0d writes taken, %0d answered; %0d reads taken, %0d answered", writes_taken,
                      writes_answered, reads_taken, reads_answered));
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Output timing
+  // ---------------------------------------------------------------------------
+
+  // Every output comes from a flip-flop, so it may change only in the time step of a rising edge of its clock.
+  // Both reset pins pass a synchronizer and every flip-flop behind them resets synchronously, so a reset moves
+  // the outputs on clock edges as well and is not exempt. Only time 0, where the initial values settle, is.
+  logic [31:0] output_last[13] = '{default: '0};
+
+  // A value that differs at a rising edge, before the edge takes effect, from the last one seen changed between
+  // edges without waking the event control
+  function automatic void output_step(input string name, input logic [31:0] value, inout logic [31:0] last,
+                                      input bit axi_domain, input bit at_edge);
+    realtime edge_at;
+    string clock;
+    edge_at = axi_domain ? axi_rise_at : core_rise_at;
+    clock = axi_domain ? "axi_clk" : "core_clk";
+    if (value !== last && at_edge)
+      fail($sformatf("%s is %0h at the rising %s edge at %.3f ns, but was last seen changing to %0h", name, value,
+                     clock, $realtime, last));
+    if (value !== last && $realtime != 0.0 && $realtime != edge_at)
+      fail($sformatf("%s changed from %0h to %0h at %.3f ns, off a rising %s edge (the last at %.3f ns)", name,
+                     last, value, $realtime, clock, edge_at));
+    last = value;
+  endfunction
+
+  function automatic void axi_outputs_step(input bit at_edge);
+    output_step("s_axil_awready", 32'(s_axil_awready), output_last[0], 1'b1, at_edge);
+    output_step("s_axil_wready", 32'(s_axil_wready), output_last[1], 1'b1, at_edge);
+    output_step("s_axil_bvalid", 32'(s_axil_bvalid), output_last[2], 1'b1, at_edge);
+    output_step("s_axil_bresp", 32'(s_axil_bresp), output_last[3], 1'b1, at_edge);
+    output_step("s_axil_arready", 32'(s_axil_arready), output_last[4], 1'b1, at_edge);
+    output_step("s_axil_rvalid", 32'(s_axil_rvalid), output_last[5], 1'b1, at_edge);
+    output_step("s_axil_rdata", s_axil_rdata, output_last[6], 1'b1, at_edge);
+    output_step("s_axil_rresp", 32'(s_axil_rresp), output_last[7], 1'b1, at_edge);
+    output_step("m_axis_tdata", m_axis_tdata, output_last[8], 1'b1, at_edge);
+    output_step("m_axis_tvalid", 32'(m_axis_tvalid), output_last[9], 1'b1, at_edge);
+    output_step("m_axis_tlast", 32'(m_axis_tlast), output_last[10], 1'b1, at_edge);
+    output_step("irq", 32'(irq), output_last[11], 1'b1, at_edge);
+  endfunction
+
+  // An always block with a level sensitivity list runs as combinational logic in Verilator and can miss a
+  // change, so the monitors wait on event controls in processes of their own
+  initial forever begin
+    @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_bresp or s_axil_arready or s_axil_rvalid or
+      s_axil_rdata or s_axil_rresp or m_axis_tdata or m_axis_tvalid or m_axis_tlast or irq);
+    axi_outputs_step(1'b0);
+  end
+
+  initial forever begin
+    @(s_axis_tready);
+    output_step("s_axis_tready", 32'(s_axis_tready), output_last[12], 1'b0, 1'b0);
+  end
+
+  // the same values at each rising edge, before it takes effect
+  always @(posedge axi_clk)
+    axi_outputs_step(1'b1);
+
+  always @(posedge core_clk)
+    output_step("s_axis_tready", 32'(s_axis_tready), output_last[12], 1'b0, 1'b1);
+
+  // scan_out has no clock and must stay constant while scan_mode is low
+  initial forever begin
+    @(scan_out);
+    if ($realtime != 0.0)
+      fail($sformatf("scan_out changed to %h at %.3f ns with scan_mode low", scan_out, $realtime));
+  end
 
   // ---------------------------------------------------------------------------
   // Sample source
@@ -642,14 +730,13 @@ module nsss_port_tb;
       fail($sformatf("%s reads %h, expected %h (mask %h)", what, data, expected, mask));
   endtask
 
-  // Returns at the drive point before the edge on which a request is offered: the first edge from first on
-  // that has the ready pulse high, or first + 3 when none comes. The write readies also need both valids at
-  // the pins, so a write is aimed at the register file's pulse.
-  task automatic aim_at_ready(input longint first, input bit read);
+  // Returns at the drive point before the edge on which a read is offered: the first edge from first on that
+  // has the read ready high, or first + 3 when none comes
+  task automatic aim_at_ready(input longint first);
     while (axi_edge + 1 < first)
       next_edge();
     for (int i = 0; i < 3; i++) begin
-      if (read ? s_axil_arready : dut.u_regs.write_ready)
+      if (s_axil_arready)
         return;
       next_edge();
     end
@@ -801,12 +888,12 @@ module nsss_port_tb;
   // Withdrawn requests and the random master
   // ---------------------------------------------------------------------------
 
-  // W alone on the write ready pulse from the first edge on, then AW beside it a few edges later. Each valid
-  // stays up until its ready and falls after its handshake, so a port that takes W alone must then take AW
-  // alone as well.
+  // W alone from the edge first on, then AW beside it four edges later. Each valid stays up until its ready and
+  // falls after its handshake, so a port that takes W alone must then take AW alone as well.
   task automatic lone_data_write(input logic [7:0] addr, input logic [31:0] data, input longint first);
-    longint offered, aw_at, w_at;
-    aim_at_ready(first, 1'b0);
+    longint offered, aw_at, w_at, alone_before;
+    wait_until_edge(first - 1);
+    alone_before = w_alone_edges;
     s_axil_awaddr = UNMAPPED;
     s_axil_wdata = data;
     s_axil_wstrb = 4'hF;
@@ -830,14 +917,15 @@ module nsss_port_tb;
         s_axil_awvalid = 1'b1;
       end
     end
-    if (lone_w_at != offered)
-      fail($sformatf("unexercised: W offered alone at edge %0d met no write ready pulse", offered));
+    if (w_alone_at != offered + 3 || w_alone_edges - alone_before != 4)
+      fail($sformatf("unexercised: W alone with the write readies low on %0d edges from %0d, expected 4",
+                     w_alone_edges - alone_before, offered));
     while (b_last <= aw_at)
       next_edge();
     if (b_last_resp !== OKAY)
       fail($sformatf("write of %h to 0x%h with W first answered %s, expected OKAY", data, addr,
                      resp_name(b_last_resp)));
-    $display("%s: W offered alone on the write ready pulse at edge %0d, AW from %0d, taken at %0d, response at %0d",
+    $display("%s: W offered alone with the write readies low from edge %0d, AW from %0d, taken at %0d, response at %0d",
              part, offered, offered + 4, aw_at, b_last);
   endtask
 
@@ -964,7 +1052,7 @@ module nsss_port_tb;
     next_edge();
 
     // read C on a ready that the withdrawn read B raised
-    aim_at_ready(answered + 2, 1'b1);
+    aim_at_ready(answered + 2);
     s_axil_araddr = ENERGY_SHIFT;
     s_axil_arvalid = 1'b1;
     offered = axi_edge + 1;
@@ -995,8 +1083,11 @@ module nsss_port_tb;
                                            CANDIDATE0};
   localparam int WRITE_TARGETS = 12;
 
-  // Write ready pulses that meet one valid alone, per run of the random master
-  localparam int LONE_PULSES = 50;
+  // Floors per run of the random master for write ready pulses left unmet by a master reset, writes taken
+  // with each order of AW and W, and writes offered as soon as allowed after such a reset
+  localparam int UNMET_PULSES = 50;
+  localparam int ORDER_WRITES = 50;
+  localparam int RESTARTS = 20;
 
   function automatic logic [31:0] random_data(input logic [7:0] addr);
     logic [31:0] data;
@@ -1010,48 +1101,57 @@ module nsss_port_tb;
     return data;
   endfunction
 
-  // Each edge the master may withdraw a write or a read that is still up, or all of them at once as a master
-  // does when it is reset, or start a request. A withdrawn write drops both valids. A write offers AW and W
-  // together or one of them up to three edges first. Where the write ready pulse is up for the coming edge
-  // with both valids, the master often drops one valid for a few edges, so that the pulse meets the other
-  // alone. Address and data lines carry junk while their valid is low. Reads mostly go back to the address
-  // of a write just answered.
+  // Each edge the master may start a request, and every valid stays up until its handshake. A write offers AW
+  // and W together or one of them up to three edges first. Now and then the master is reset, most often in
+  // the cycle of a write ready pulse, which then meets no valid. A reset drops every valid that is up at once
+  // and keeps them low at the next edge, and new requests start only after that edge. Address and data lines
+  // carry junk while their valid is low. Reads mostly go back to the address of a write just answered.
   task automatic random_master(input int count);
-    int aw_delay, w_delay, withdrawn_aw, withdrawn_w, withdrawn_ar, orders[3], splits[2];
-    bit aw_up, w_up, ar_up, energy_near;
-    longint first_write, first_read, first_aw_alone, first_w_alone, aw_alone, w_alone;
+    string order_text[3] = '{"AW and W together", "AW first", "W first"};
+    int aw_delay, w_delay, order, orders[3], taken_orders[3], withdrawn[4], withdrawn_ar, restarts;
+    bit aw_up, w_up, ar_up, last_step, master_reset, pulse_reset, energy_near;
+    longint first_write, first_read, first_unmet, first_lone, unmet, lone;
     logic [7:0] addr, aw_addr;
     logic [31:0] w_data;
     logic [3:0] w_strb;
     first_write = writes_answered;
     first_read = reads_answered;
-    first_aw_alone = lone_aw_pulses;
-    first_w_alone = lone_w_pulses;
+    first_unmet = unmet_readies;
+    first_lone = lone_aw_pulses + lone_w_pulses;
     aw_up = 1'b0;
     w_up = 1'b0;
     ar_up = 1'b0;
     aw_delay = -1;
     w_delay = -1;
-    withdrawn_aw = 0;
-    withdrawn_w = 0;
-    withdrawn_ar = 0;
+    order = 0;
     orders = '{0, 0, 0};
-    splits = '{0, 0};
+    taken_orders = '{0, 0, 0};
+    withdrawn = '{0, 0, 0, 0};
+    withdrawn_ar = 0;
+    restarts = 0;
+    pulse_reset = 1'b0;
     aw_addr = '0;
     w_data = '0;
     w_strb = '0;
-    while (writes_answered - first_write < count) begin
-      if (aw_up && aw_last == axi_edge)
+    forever begin
+      if (aw_up && aw_last == axi_edge) begin
         aw_up = 1'b0;
+        taken_orders[order]++;
+      end
       if (w_up && w_last == axi_edge)
         w_up = 1'b0;
       if (ar_up && ar_last == axi_edge)
         ar_up = 1'b0;
+      last_step = writes_answered - first_write >= count;
 
-      // withdrawals
-      if ($urandom_range(63) == 0) begin
-        withdrawn_aw += int'(aw_up);
-        withdrawn_w += int'(w_up);
+      // master reset, and a last one at the end
+      master_reset = last_step || dut.u_regs.write_ready && $urandom_range(3) == 0 || $urandom_range(63) == 0 ||
+                     (aw_up || w_up) && $urandom_range(15) == 0;
+      if (master_reset) begin
+        if (aw_up && w_up)
+          withdrawn[dut.u_regs.write_ready ? 3 : 2]++;
+        else if (aw_up || w_up)
+          withdrawn[aw_up ? 0 : 1]++;
         withdrawn_ar += int'(ar_up);
         aw_up = 1'b0;
         w_up = 1'b0;
@@ -1059,29 +1159,20 @@ module nsss_port_tb;
         aw_delay = -1;
         w_delay = -1;
       end
-      if ((aw_up || w_up || aw_delay >= 0 || w_delay >= 0) && $urandom_range(15) == 0) begin
-        withdrawn_aw += int'(aw_up);
-        withdrawn_w += int'(w_up);
-        aw_up = 1'b0;
-        w_up = 1'b0;
-        aw_delay = -1;
-        w_delay = -1;
-      end
-      if (ar_up && $urandom_range(23) == 0) begin
-        ar_up = 1'b0;
-        withdrawn_ar++;
-      end
 
-      // new requests
-      if (!aw_up && !w_up && aw_delay < 0 && w_delay < 0 && written.size() < 2 && $urandom_range(1) == 0) begin
+      // new write
+      if (!master_reset && !aw_up && !w_up && written.size() < 2 && $urandom_range(1) == 0) begin
+        restarts += int'(pulse_reset);
         addr = TARGETS[$urandom_range(WRITE_TARGETS - 1)];
         aw_addr = addr;
         w_data = random_data(addr);
         w_strb = $urandom_range(3) == 0 ? 4'($urandom()) : 4'hF;
-        case ($urandom_range(2))
-          0: begin aw_delay = 0; w_delay = 0; orders[0]++; end
-          1: begin aw_delay = 0; w_delay = $urandom_range(3, 1); orders[1]++; end
-          default: begin w_delay = 0; aw_delay = $urandom_range(3, 1); orders[2]++; end
+        order = $urandom_range(2);
+        orders[order]++;
+        case (order)
+          0: begin aw_delay = 0; w_delay = 0; end
+          1: begin aw_delay = 0; w_delay = $urandom_range(3, 1); end
+          default: begin w_delay = 0; aw_delay = $urandom_range(3, 1); end
         endcase
       end
       if (aw_delay == 0)
@@ -1092,28 +1183,16 @@ module nsss_port_tb;
         aw_delay--;
       if (w_delay >= 0)
         w_delay--;
+      pulse_reset = master_reset && dut.u_regs.write_ready;
 
-      // one channel alone on the coming pulse, the other offered again after a gap
-      if (aw_up && w_up && dut.u_regs.write_ready && $urandom_range(2) != 0) begin
-        if ($urandom_range(1) == 0) begin
-          aw_up = 1'b0;
-          aw_delay = $urandom_range(8);
-          splits[1]++;
-        end else begin
-          w_up = 1'b0;
-          w_delay = $urandom_range(8);
-          splits[0]++;
-        end
-      end
-
-      // STATUS on the edges around a write of ENERGY_ADDR, to see ENERGY_READY cleared
+      // new read, STATUS on the edges around a write of ENERGY_ADDR to see ENERGY_READY cleared
       energy_near = model_energy_at == axi_edge ||
                     aw_addr[7:2] == ENERGY_ADDR[7:2] && aw_up && w_up && dut.u_regs.write_ready;
-      if (!ar_up && energy_near) begin
+      if (!master_reset && !ar_up && energy_near) begin
         s_axil_araddr = STATUS;
         ar_up = 1'b1;
       end
-      if (!ar_up && $urandom_range(2) == 0) begin
+      if (!master_reset && !ar_up && $urandom_range(2) == 0) begin
         if (written.size() != 0 && $urandom_range(3) != 0)
           s_axil_araddr = written.pop_front();
         else
@@ -1129,46 +1208,55 @@ module nsss_port_tb;
       s_axil_awvalid = aw_up;
       s_axil_wvalid = w_up;
       s_axil_arvalid = ar_up;
-      s_axil_bready = $urandom_range(1);
-      s_axil_rready = energy_near || $urandom_range(1);
+      s_axil_bready = last_step || $urandom_range(1);
+      s_axil_rready = last_step || energy_near || $urandom_range(1);
       next_edge();
+      if (last_step)
+        break;
     end
 
-    // a last withdrawal of everything still up
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_arvalid = 1'b0;
-    s_axil_bready = 1'b1;
-    s_axil_rready = 1'b1;
     wait_axi(ENERGY_SETTLE + 1);
     check_port_drained();
     for (int i = 0; i < 15; i++) begin
       logic [31:0] data;
       read_reg(TARGETS[i] == UNMAPPED ? THRESHOLD : TARGETS[i], data);
     end
-    aw_alone = lone_aw_pulses - first_aw_alone;
-    w_alone = lone_w_pulses - first_w_alone;
-    $display("%s: %0d writes and %0d reads answered, each checked against the register model; %0d AW, %0d W and %0d AR valids withdrawn; %0d writes offered with AW and W together, %0d with AW first, %0d with W first",
-             part, writes_answered - first_write, reads_answered - first_read, withdrawn_aw, withdrawn_w,
-             withdrawn_ar, orders[0], orders[1], orders[2]);
-    $display("%s: the write ready pulse met AW alone %0d times and W alone %0d times, %0d and %0d of them after the master dropped the other valid; %0d writes of CONTROL and %0d of ENERGY_ADDR taken, %0d reads of settled energy registers, %0d of STATUS with ENERGY_READY cleared",
-             part, aw_alone, w_alone, splits[0], splits[1], model_control_writes, model_energy_writes,
-             energy_checked, energy_cleared);
-    if (withdrawn_aw == 0 || withdrawn_w == 0 || withdrawn_ar == 0 || orders[1] == 0 || orders[2] == 0)
-      fail("unexercised: a kind of withdrawal or an order of AW and W never came up");
-    if (aw_alone + w_alone < LONE_PULSES || aw_alone == 0 || w_alone == 0)
-      fail($sformatf("unexercised: the write ready pulse met one valid alone %0d times (AW %0d, W %0d), expected %0d or more with both",
-                     aw_alone + w_alone, aw_alone, w_alone, LONE_PULSES));
+    unmet = unmet_readies - first_unmet;
+    lone = lone_aw_pulses + lone_w_pulses - first_lone;
+    $display("%s: %0d writes and %0d reads answered, each checked against the register model; writes offered with %s %0d times, %s %0d, %s %0d, and taken %0d, %0d and %0d times",
+             part, writes_answered - first_write, reads_answered - first_read, order_text[0], orders[0],
+             order_text[1], orders[1], order_text[2], orders[2], taken_orders[0], taken_orders[1], taken_orders[2]);
+    $display("%s: master resets withdrew %0d writes with AW alone up, %0d with W alone up, %0d with both up before a write ready pulse and %0d on one, and %0d reads; %0d write ready pulses met no valid and %0d one valid alone; %0d writes offered as soon as allowed after a reset on a pulse",
+             part, withdrawn[0], withdrawn[1], withdrawn[2], withdrawn[3], withdrawn_ar, unmet, lone, restarts);
+    $display("%s: %0d writes of CONTROL and %0d of ENERGY_ADDR taken, %0d reads of settled energy registers, %0d of STATUS with ENERGY_READY cleared",
+             part, model_control_writes, model_energy_writes, energy_checked, energy_cleared);
+
+    // A pulse meets the write that raised it unless a master reset came in its cycle
+    if (unmet != withdrawn[3] || lone != 0)
+      fail($sformatf("write ready pulses met no valid %0d times and one valid alone %0d times, expected %0d and 0 for the writes withdrawn on a pulse",
+                     unmet, lone, withdrawn[3]));
+    if (withdrawn[3] < UNMET_PULSES)
+      fail($sformatf("unexercised: %0d writes withdrawn on a write ready pulse, expected %0d or more",
+                     withdrawn[3], UNMET_PULSES));
+    if (restarts < RESTARTS)
+      fail($sformatf("unexercised: %0d writes offered as soon as allowed after a reset on a write ready pulse, expected %0d or more",
+                     restarts, RESTARTS));
+    foreach (taken_orders[i])
+      if (taken_orders[i] < ORDER_WRITES)
+        fail($sformatf("unexercised: %0d writes taken with %s, expected %0d or more", taken_orders[i],
+                       order_text[i], ORDER_WRITES));
+    if (withdrawn[0] == 0 || withdrawn[1] == 0 || withdrawn[2] == 0 || withdrawn_ar == 0)
+      fail("unexercised: no write withdrawn with AW alone, W alone or both up before a pulse, or no read withdrawn");
     if (model_control_writes == 0 || model_energy_writes == 0 || energy_checked == 0 || energy_cleared == 0)
       fail("unexercised: no write of CONTROL or ENERGY_ADDR, or no read of ENERGY_READY cleared or settled");
   endtask
 
-  // A write X that is withdrawn on an idle port still raises a write ready pulse two edges later. On it
-  // write Y offers one channel alone and the other from two edges later, and then withdraws both, or its
-  // master is reset after the one channel. Write Z then offers its channels in the order given. A port that
-  // takes Y's lone channel pairs it with Z's other channel, so Z goes to Y's register or takes Y's data,
-  // and Z's last channel hangs. X and Y must leave nothing, and Z must be taken with its own address and
-  // data and answered once.
+  // A write X is up for one edge on an idle port and withdrawn. Two edges later write Y offers one channel
+  // alone and the other from two edges after that, and then withdraws both, or its master is reset after the
+  // one channel. Write Z then offers its channels in the order given. A port that takes Y's lone channel
+  // pairs it with Z's other channel, so Z goes to Y's register or takes Y's data, and Z's last channel hangs.
+  // X and Y must leave nothing, and Z must be taken with its own address and data and answered once. A
+  // withdrawn Y has both valids up for two edges, so the write readies raised for it meet no valid.
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   typedef struct {
@@ -1180,21 +1268,25 @@ module nsss_port_tb;
 
   task automatic lone_pulse_case(input bit y_aw_first, input bit y_reset, input int z_order);
     string z_text[3] = '{"W first", "AW and W together", "AW first"};
-    string y_channel, y_end;
+    string y_channel, y_end, y_unmet;
     scheduled_write_t writes[3];
-    longint n, offset, z_first, z_second, answered_before, lone_before;
+    longint n, offset, z_first, z_second, answered_before;
     int aw_owner, w_owner;
+    bit y_alone;
 
     // setup
     y_channel = "W";
     if (y_aw_first)
       y_channel = "AW";
     y_end = "withdrawn";
-    if (y_reset)
+    y_unmet = ", Y's readies unmet at n+6";
+    if (y_reset) begin
       y_end = "its master reset";
+      y_unmet = "";
+    end
     model_reset();
     full_reset();
-    begin_part($sformatf("Y's %s alone on a withdrawn write's pulse, then %s, Z with %s", y_channel, y_end,
+    begin_part($sformatf("Y's %s alone after a withdrawn write, then %s, Z with %s", y_channel, y_end,
                          z_text[z_order]));
     write_reg(THRESHOLD, 32'h111);
     write_reg(DOPPLER_STEP0, 32'h222);
@@ -1217,7 +1309,7 @@ module nsss_port_tb;
                   w_from: z_order == 0 ? z_first : z_second, w_until: NEVER, aw_at: -1, w_at: -1};
     n = axi_edge + 1;
     answered_before = writes_answered;
-    lone_before = y_aw_first ? lone_aw_pulses : lone_w_pulses;
+    y_alone = 1'b0;
 
     // Each valid is up within its window until its handshake. Lines carry junk while their valid is low.
     while (writes[2].aw_at < 0 || writes[2].w_at < 0) begin
@@ -1240,14 +1332,19 @@ module nsss_port_tb;
         writes[aw_owner].aw_at = axi_edge;
       if (w_owner >= 0 && w_last == axi_edge)
         writes[w_owner].w_at = axi_edge;
+      if (axi_edge == n + 2)
+        y_alone = (y_aw_first ? aw_alone_at : w_alone_at) == axi_edge;
     end
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_awaddr = UNMAPPED;
 
     // Z answered once, X and Y never taken
-    if ((y_aw_first ? lone_aw_at : lone_w_at) != n + 2 || (y_aw_first ? lone_aw_pulses : lone_w_pulses) == lone_before)
-      fail($sformatf("unexercised: Y's %s offered alone at edge %0d met no write ready pulse", y_channel, n + 2));
+    if (!y_alone)
+      fail($sformatf("unexercised: Y's %s not alone with the write readies low at edge %0d", y_channel, n + 2));
+    if (!y_reset && unmet_ready_at != n + 6)
+      fail($sformatf("unexercised: no write readies met Y's withdrawn valids at edge %0d, the last did at %0d", n + 6,
+                     unmet_ready_at));
     if (writes[0].aw_at >= 0 || writes[0].w_at >= 0 || writes[1].aw_at >= 0 || writes[1].w_at >= 0)
       fail($sformatf("X taken at edges %0d and %0d, Y at %0d and %0d, expected neither", writes[0].aw_at,
                      writes[0].w_at, writes[1].aw_at, writes[1].w_at));
@@ -1255,8 +1352,8 @@ module nsss_port_tb;
       next_edge();
     if (b_last_resp !== OKAY)
       fail($sformatf("write Z answered %s, expected OKAY", resp_name(b_last_resp)));
-    $display("%s: X up at edge %0d (n), Y's %s alone on the write ready pulse at n+2, Z taken at n%s and answered at n%s",
-             part, n, y_channel, signed_text(writes[2].aw_at - n), signed_text(b_last - n));
+    $display("%s: X up at edge %0d (n), Y's %s alone with the write readies low at n+2%s, Z taken at n%s and answered at n%s",
+             part, n, y_channel, y_unmet, signed_text(writes[2].aw_at - n), signed_text(b_last - n));
     wait_axi(16);
     if (writes_answered - answered_before != 1)
       fail($sformatf("%0d write responses since X, expected Z's alone", writes_answered - answered_before));
@@ -1280,6 +1377,172 @@ module nsss_port_tb;
   task automatic test_master_reset();
     test_lone_pulse(1'b1, 1'b1);
     test_lone_pulse(1'b0, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Valids moved between edges
+  // ---------------------------------------------------------------------------
+
+  // Returns the given number of quarter axi periods (1 to 3) after the next rising axi_clk edge
+  task automatic after_edge(input int quarters);
+    @(posedge axi_clk);
+    @(negedge core_clk);
+    if (quarters > 1)
+      @(negedge axi_clk);
+    if (quarters > 2)
+      @(negedge core_clk);
+  endtask
+
+  // AW and W together from now until they transfer, each change made the given time after an edge
+  task automatic offer_write(input logic [7:0] addr, input logic [31:0] data, input int quarters,
+                             output longint taken);
+    longint deadline;
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    deadline = axi_edge + 8;
+    do begin
+      after_edge(quarters);
+      if (axi_edge > deadline)
+        fail($sformatf("write of %h to 0x%h not taken within 8 edges", data, addr));
+    end while (aw_last != axi_edge);
+    taken = axi_edge;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = UNMAPPED;
+    s_axil_wdata = 32'hDEAD_0000;
+    while (b_last <= taken)
+      next_edge();
+    if (b_last_resp !== OKAY)
+      fail($sformatf("write of %h to 0x%h answered %s, expected OKAY", data, addr, resp_name(b_last_resp)));
+  endtask
+
+  task automatic port_idle(input string what);
+    model_reset();
+    full_reset();
+    begin_part(what);
+    write_reg(ENERGY_SHIFT, 32'h15);
+    write_reg(DOPPLER_STEP0, 32'h222);
+    wait_axi(4);
+    if (s_axil_awready || s_axil_wready || s_axil_bvalid)
+      fail("port not idle before write X");
+  endtask
+
+  // Write X is up for edge n alone on an idle port, and its master is reset before edge n + 1. Write Z comes
+  // up between edges n + 1 and n + 2.
+  task automatic idle_master_reset(input int quarters);
+    longint n, taken, answered_before, unmet_before;
+    port_idle($sformatf("master reset on an idle port, valids moved %0d/4 period after the edge", quarters));
+    answered_before = writes_answered;
+    unmet_before = unmet_readies;
+
+    // X for edge n
+    after_edge(quarters);
+    s_axil_awaddr = ENERGY_SHIFT;
+    s_axil_wdata = 32'h3F;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    n = axi_edge + 1;
+
+    // master reset, then Z
+    after_edge(quarters);
+    if (aw_last == n || w_last == n)
+      fail($sformatf("unexercised: write X taken at edge %0d, before its master was reset", n));
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = UNMAPPED;
+    s_axil_wdata = 32'hDEAD_003F;
+    after_edge(quarters);
+    offer_write(DOPPLER_STEP0, 32'h444, quarters, taken);
+    $display("%s: X up at edge %0d (n) alone, Z up from n+2 and taken at n%s, %0d write ready edges met no valid",
+             part, n, signed_text(taken - n), unmet_readies - unmet_before);
+
+    wait_axi(8);
+    if (writes_answered - answered_before != 1)
+      fail($sformatf("%0d write responses since X, expected Z's alone", writes_answered - answered_before));
+    read_expect(DOPPLER_STEP0, 32'h444, '1, "DOPPLER_STEP0 after write Z");
+    read_expect(ENERGY_SHIFT, 32'h15, '1, "ENERGY_SHIFT after the withdrawn write X");
+    check_port_drained();
+  endtask
+
+  // Write X stays up until its readies are high, and its master is reset in the cycle that follows, alone or
+  // together with the axi domain. axi_rst_n passes the domain's synchronizer, and the readies reset only on the
+  // fourth edge that samples it low, so until then the ready pulse runs its course.
+  task automatic ready_master_reset(input int quarters, input bit axi_reset);
+    longint first, raised, taken, answered_before;
+    logic [31:0] shift;
+    string with_axi;
+    with_axi = "alone";
+    if (axi_reset)
+      with_axi = "with the axi domain";
+    port_idle($sformatf("master reset %s under the write readies, valids moved %0d/4 period after the edge",
+                        with_axi, quarters));
+    answered_before = writes_answered;
+
+    // X until its readies rise
+    after_edge(quarters);
+    s_axil_awaddr = ENERGY_SHIFT;
+    s_axil_wdata = 32'h3F;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    first = axi_edge + 1;
+    raised = -1;
+    while (raised < 0) begin
+      after_edge(quarters);
+      if (aw_last == axi_edge)
+        fail($sformatf("unexercised: write X taken at edge %0d, before its readies were seen high", axi_edge));
+      if (s_axil_awready || s_axil_wready)
+        raised = axi_edge;
+      else if (axi_edge >= first + 3)
+        fail($sformatf("unexercised: no write ready for write X, up from edge %0d to %0d", first, axi_edge));
+    end
+
+    // master reset in the ready cycle
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = UNMAPPED;
+    s_axil_wdata = 32'hDEAD_003F;
+    if (axi_reset)
+      axi_rst_n = 1'b0;
+    after_edge(quarters);
+    if (unmet_ready_at != raised + 1)
+      fail($sformatf("AWREADY and WREADY not both high at edge %0d, expected the readies raised at %0d held to it",
+                     raised + 1, raised));
+    if (axi_reset) begin
+      wait_axi(7);
+      axi_rst_n = 1'b1;
+      wait_axi(6);
+      model_reset();
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+        fail("port not idle after the axi reset");
+    end
+
+    // Z
+    offer_write(DOPPLER_STEP0, 32'h444, quarters, taken);
+    $display("%s: X up from edge %0d, readies raised at %0d and unmet at %0d, Z taken at %0d", part, first,
+             raised, raised + 1, taken);
+    wait_axi(8);
+    if (writes_answered - answered_before != 1)
+      fail($sformatf("%0d write responses since X, expected Z's alone", writes_answered - answered_before));
+    read_expect(DOPPLER_STEP0, 32'h444, '1, "DOPPLER_STEP0 after write Z");
+    shift = axi_reset ? 32'h0 : 32'h15;
+    read_expect(ENERGY_SHIFT, shift, '1, "ENERGY_SHIFT after the withdrawn write X");
+    check_port_drained();
+  endtask
+
+  task automatic test_idle_master_reset();
+    model_on = 1'b1;
+    for (int quarters = 1; quarters <= 3; quarters++)
+      idle_master_reset(quarters);
+  endtask
+
+  task automatic test_ready_master_reset();
+    model_on = 1'b1;
+    for (int axi_reset = 0; axi_reset < 2; axi_reset++)
+      for (int quarters = 1; quarters <= 3; quarters++)
+        ready_master_reset(quarters, axi_reset);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1491,8 +1754,8 @@ module nsss_port_tb;
     $display("nsss_port_tb: test %s, seed %0d, core_clk %.5f ns, %0d lanes, case %s, irq on ABORTED %s", test_name,
              seed, period_ns, LANES, case_name, abort_term);
     if (!(test_name inside {"write_withdrawn_idle", "write_withdrawn_busy", "read_withdrawn_busy", "random_master",
-                            "pulse_aw_alone", "pulse_w_alone", "pulse_master_reset", "done_w1c", "aborted_w1c",
-                            "short_reset"}))
+                            "pulse_aw_alone", "pulse_w_alone", "pulse_master_reset", "master_reset_idle",
+                            "master_reset_ready", "done_w1c", "aborted_w1c", "short_reset"}))
       fail($sformatf("unknown test '%s'", test_name));
     if (pulse < 1 || pulse > 2)
       fail($sformatf("pulse of %0d core edges, expected 1 or 2", pulse));
@@ -1518,6 +1781,8 @@ module nsss_port_tb;
       "pulse_aw_alone":       begin test_lone_pulse(1'b1, 1'b0);                      finish_test(); end
       "pulse_w_alone":        begin test_lone_pulse(1'b0, 1'b0);                      finish_test(); end
       "pulse_master_reset":   begin test_master_reset();                              finish_test(); end
+      "master_reset_idle":    begin test_idle_master_reset();                         finish_test(); end
+      "master_reset_ready":   begin test_ready_master_reset();                        finish_test(); end
       default: ;
     endcase
   end

@@ -13,7 +13,7 @@ PORT_BUILDS       ?= default lanes5
 PORT_R3_BUILDS    ?= default
 PORT_RUNS         ?= test=write_withdrawn_idle test=write_withdrawn_busy test=read_withdrawn_busy \
   test=random_master test=random_master,seed=2 test=pulse_aw_alone test=pulse_w_alone test=pulse_master_reset \
-  test=done_w1c test=aborted_w1c \
+  test=master_reset_idle test=master_reset_ready test=done_w1c test=aborted_w1c \
   test=short_reset,pulse=1 test=short_reset,pulse=2
 
 # The RTL's assertions stay on, so a run that trips one stops without a verdict
