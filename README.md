@@ -33,17 +33,22 @@ final databases are byte for byte those of runs r23 and r24
 databases and views are r25's, from the build host.
 
 Release 1.3 (the clock tree above the gates in the wait, and the register
-port repairs) is built but **not signed off**. Release run r28 (`make
-release NUM_THREADS=10` of c8705ed, `runs/r28_release13.rst`) brought the
+port repairs) is **not signed off**, and no layout of its present RTL has
+finished. Release run r28 (`make release NUM_THREADS=10` of c8705ed,
+`runs/r28_release13.rst`), on an earlier register file, brought the
 standard cells' wait power to 0.032 of active (1.37 mW, against release
 1.2's 0.078 and 3.41 mW). Revision 1 passed every sign-off check but the
 record, which still held release 1.2's figures. Revision 2 missed that and
 the 5 ps hold reserve (+0.65 ps at FF), and revision 3 missed the record
 and had one corner-spacing violation on M4 beside a net that its metal
 change rerouted. The own clock report misses release 1.1's arrival-spread
-limits. The record now holds r28's figures, and 072d053 mends the hold step that fell short, but
-no release run has compared with them yet (section "What is closed and
-what is open"). Release 1.2 stays the signed-off release.
+limits. Release runs r29 and r30 of later register files were lost with
+their hosts before their sign-offs ended (`runs/r29_release13_interrupted.rst`,
+`runs/r30_release13_interrupted.rst`). Release run r31 of 5623224, the
+register file in which every output comes from a flip-flop (design review
+D5), runs on a host on which each stage takes about twice as long as on
+the build host (section "What is closed and what is open"). Release 1.2
+stays the signed-off release.
 
 Release 1.1 (commit d9b70b7, run r19, `runs/r19_release.rst`) is the
 release before release 1.2. One `make release NUM_THREADS=10`, which is
@@ -187,7 +192,7 @@ unit gate, hold gates for the control's and the register file's registers
 that hold through the wait, and most spare flip-flops on the gated branch
 of the unit around them (specification and plan, "Clock gating" and "Spare
 cells"; design review findings H1 to H5). It also carries the repairs of
-the register port and the control (design review D1 to D4).
+the register port and the control (design review D1 to D5).
 
 Closed, at the commits after 42b4f6d:
 
@@ -221,10 +226,14 @@ Closed, at the commits after 42b4f6d:
 - The energy goals at release 1.2's figures (r25) in all three
   configurations.
 
-- The register port repairs. Both write readies are one ready pulse gated
-  by both write valids at the pins (aa59c95), so a write transfers whole or
-  not at all, and a write withdrawn before it is taken leaves nothing
-  behind; a read returns the register at the address that transferred with
+- The register port repairs. Both write readies are one flip-flop, raised
+  for one cycle by an edge that sees both write valids high at the pins and
+  in their pin registers (d25ee08), so every output of the block comes from
+  a flip-flop, a write transfers whole or not at all, and a write withdrawn
+  before it is taken leaves nothing behind. The ready comes on the same
+  edge as in release 1.2, and the locked bench passes on it (16 of 16
+  items, `signoff run --only lock,design,bench`; mutants 2 of 2 items with
+  `--only lock,design,mutants`). A read returns the register at the address that transferred with
   it, as the registers stand after its handshake edge; a W1C of `DONE` or
   `ABORTED` leaves the bit set when the hardware sets it on the write's
   handshake edge or the next; and the control ignores the back end's flags
@@ -233,8 +242,10 @@ Closed, at the commits after 42b4f6d:
   hold-gate assertion. Revision 3's patch is rebased onto the repaired
   file, so all three revisions carry them. The interface description
   states the rules (`doc/interface.rst`, "Ports", "Handshakes of the
-  register file" and "Register file"), and the plan gives the pin-to-pin
-  budget of the two write readies (361.7 ps at 1105.92 MHz).
+  register file" and "Register file"). The hand-off model check fails on
+  any arc from an input to an output, and its self-test adds such an arc to
+  the fast model; neither has run yet, since no layout of this RTL has
+  finished.
 - The directed port test (`tb/nsss_port_tb.sv`, `make port-test`,
   `port-test-r3`, in `make ci`): writes withdrawn on an idle port and
   behind a held response followed by a W offered alone, a read withdrawn
@@ -243,18 +254,28 @@ Closed, at the commits after 42b4f6d:
   the ready pulse of a withdrawn write and is then withdrawn or its master
   reset (each with the next write's channels in three orders), W1C sweeps
   over the edge that sets `DONE` and `ABORTED`, and core resets of one and
-  two cycles before `DONE`, at 3 and 5 lanes and on revision 3. A bus
-  monitor in every run fails when one write channel transfers without the
-  other, or a write ready is high without both valids. All 36 runs pass on
-  aa59c95. On ae5ad69 (the held-channel repair) 14 of 24 revision-1 runs
-  and 7 of 12 revision-3 runs fail, every run with a withdrawn write among
-  them; on 8b868c9 (before the repairs) 22 of 24 and 11 of 12 fail.
+  two cycles before `DONE`, and a write whose master is reset on an idle
+  port or in its ready cycle (alone or with `axi_rst_n`), with the valids
+  moved a quarter, half and three quarters of an axi period after an edge,
+  at 3 and 5 lanes and on revision 3. A bus monitor in every run fails when
+  one write channel transfers without the other, and an output monitor
+  fails when any output changes off a rising edge of its clock. All 42
+  runs pass on d25ee08's RTL. On 282a244's register
+  file (readies gated by the valids at the pins) 6 of 14 runs fail at 3
+  lanes on the output monitor: both random master seeds, the two runs of
+  a lone channel after a withdrawn write, and the two master-reset runs.
+  On ae5ad69 (the held-channel repair) and 8b868c9 (before the repairs)
+  most withdrawn-write runs failed, as recorded in the commit history.
 - The random master also writes `CONTROL` (enable bits only, never
   `START`) and `ENERGY_ADDR`, and checks `ENERGY_READY`, `ENERGY_LO` and
-  `ENERGY_HI` against bank contents that the test loads. It drops one
-  write valid while the ready pulse is up, so the pulse meets AW alone 463
-  times and W alone 431 times (seed 1), and it fails below 50 of either
-  sum.
+  `ENERGY_HI` against bank contents that the test loads. Every valid stays
+  up until its handshake, and the master withdraws requests only as a
+  reset does: every valid falls at once and stays low at the next edge,
+  most often in the cycle of a write ready pulse. It fails below 50 pulses
+  left unmet by such a reset (185 with seed 1, 223 with seed 2), when the
+  unmet pulses differ from the writes withdrawn on a pulse, below 50
+  writes taken in each order of AW and W, and below 20 writes offered
+  right after a reset.
 - The interface description's open points: the interrupt's timing after a
   write, the response timing, the range rule on the whole 32-bit value,
   the abort term's edge in revision 3, the `BUSY` that a request on the
@@ -282,20 +303,26 @@ Open (`signoff/pending` lists each):
 - No release 1.3 layout is signed off. In r28 the record check failed on
   all three revisions, since `runs/signoff.csv` still held release 1.2's
   figures (cell energy 38.2 against 39.1 pJ, wire length and setup slack).
-  The record now holds r28's figures, but no release sign-off has compared
-  with them.
+  The record now holds r28's figures. Revision 1's record check passed
+  against them in r29, on a layout that was lost before revisions 2 and 3
+  were signed off.
 - Revision 2 keeps +0.65 ps of hold at FF, under its 5 ps reserve goal. The
   ECO rounds' delay-cell step after the hold repair stopped on STA-2204 at
   its first port path (`s_axis_tdata`), because the net of an input port's
   pin came back empty. 072d053 takes the net from the load pin; on r28's
   closure database the fixed step took hold from +1.4 to +3.2 ps at a 3 ps
-  target. It has not run in a full build.
+  target. In the full builds r29 and r30 the step ran in the closure and
+  both ECO rounds, and revision 2's own figures after round 2 gave +6.9 ps
+  (r29) and +6.5 ps (r30) of hold at FF. Neither layout was signed off.
 - Revision 3 has one corner-spacing violation on M4 between `_080737_`, a
   net that its metal change rerouted, and `_079698_`, which the metal route
   held as FIXED wiring. The router's own check in its scratch session
   missed it. 239f7ec adds a check of the spliced result against the base
   layout (drt::check_drc in the box of the change), which finds this
-  violation on r28's layout; it has not run in a full build.
+  violation on r28's layout. In r29 it failed one route attempt on a
+  corner-spacing violation on M2 beside a net of the change, and the next
+  attempt passed. No sign-off of revision 3 has read a route that passed
+  it.
 - The own clock report fails on all three revisions: `core_clk`'s register
   arrival spread is 87.6 ps at SS and 46.1 ps at FF against release 1.1's
   62 and 37 ps, `axi_clk`'s 71.0 and 46.0 ps against 70 and 44 ps, and the
@@ -318,16 +345,24 @@ Weaknesses found and left:
   runs cover it, also when the pin is low for almost two periods but one
   edge samples it. A sweep of a two-edge pulse over every core edge of the
   peak search on 8b868c9 (8,409 runs) fired no assertion.
-- The port test's runs on ae5ad69 need one added line (`write_ready` as
-  the OR of that RTL's two readies), since the bench reads the ready pulse
-  by hierarchical path. Each directed run of a moved channel loops over
-  the next write's three orders and stops at the first failure, so on the
-  old RTL only the first order was seen to fail in `make`; the other two
-  failed in a copy of the bench that runs one order at a time. The
-  directed runs expect the pulse of a withdrawn write two edges after its
-  valids on an idle port. A moved channel together with a core reset, with
-  partial strobes, or behind a held response is not run, and the bus
-  monitor samples at edges only.
+- The port test reads the write ready pulse by hierarchical path
+  (`dut.u_regs.write_ready`), and its runs of a lone channel after a
+  withdrawn write expect the ready of that write on a fixed edge (n+6), so
+  they are tied to the present ready timing. Each directed run of a moved
+  channel loops over the next write's three orders and stops at the first
+  failure. A moved channel together with a core reset, with partial
+  strobes, or behind a held response is not run.
+- The random master moves its valids a quarter period after an edge
+  only; other phases are run in the two master-reset runs, which move the
+  write valids alone. A reset there always drops a read with the writes,
+  and the ready inputs stay random through it. The stimulus is AXI-legal
+  by construction: a monitor of the master's own valids was tried on seeds
+  1 to 30 and is not in the test. The output monitor sees when an output
+  changes, not what made it change, and every run is on the zero-delay
+  RTL.
+- Two checks of the master-reset runs were not seen to fail ("X taken
+  before its readies" and "no write ready within 3 edges"), since a port
+  that could trip them trips the idle-port check first.
 - The random master never starts a run, so `DONE` and `ABORTED` under
   random traffic are not covered. Between 4 and 16 axi cycles after an
   `ENERGY_ADDR` write the energy registers are not compared, and the bank
@@ -567,11 +602,16 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make handoff` | GDS, LEF, Liberty (SS, FF, functional and shift), netlists, SPEF and standalone SDC of every revision (`handoff-rev1`, `-rev2`, `-rev3`), each read back by a tool |
 | `make r3-sources`, `bench-r3`, `xcheck-r3`, `r3-mutants` | revision 3's RTL and bench from their patches in `eco/r3/`, its bench, its four-state reset check, and the hand mutants of its new logic |
 | `make r3`, `r3-signoff`, `r3-own-checks`, `r3-record` | revision 3 by metal only on revision 2 into `build/nsss_r3/`, its sign-off, its own checks, and its record (`R3_RECORD_DIR=runs/r3` to commit it) |
+| `make commit-times` | dates each tracked, unmodified file at its last commit, so that a fresh clone leaves a kept build folder's stages current |
 | `make digests` | the SHA-256 of every stage output into `build/digests.txt`, for a run record |
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
 A release is one `make release NUM_THREADS=10` from a clean clone on an
-empty build folder, then `make handoff` on the same folder.
+empty build folder, then `make handoff` on the same folder. A build folder
+kept from an earlier clone at the same path is resumed from a fresh clone
+after `make commit-times`, which dates every tracked file at its last
+commit, so that only the stages whose inputs a later commit changed run
+again.
 
 `.ci/run` installs what it needs and calls `make ci`. Runs and their records
 are in `runs/`, the ECO's notes and round records in `eco/` and
