@@ -574,7 +574,7 @@ register file against the interface description and AXI4.
        reset master dropped its valids.
      - serious
      - The write ready flip-flop drives both readies (D1's fix), so every
-       output comes from a flip-flop.
+       output of the register port comes from a flip-flop.
      - The port test's runs with the valids changed between ``axi_clk``
        edges, its monitor that every output changes only on a rising edge
        of its clock, and the hand-off check's verdict that no model arc

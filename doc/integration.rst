@@ -314,8 +314,9 @@ with a load of 5 fF on every port, inputs included. Every input but
 its pin, ``s_axil_awvalid`` and ``s_axil_wvalid`` also feed the write ready
 flip-flop through one gate, and each port has its own buffer at the pin
 (sign-off, r10). Every
-output comes from a flip-flop, so the models hold no arc from an input to an
-output, and the hand-off check fails on one. A top that drives or loads the pins
+output but ``scan_out`` comes from a flip-flop, and ``scan_mode``, which gates
+``scan_out``, is a constant in both modes, so the models hold no arc from an
+input to an output, and the hand-off check fails on one. A top that drives or loads the pins
 otherwise must time them again with the hand-off views.
 
 The Liberty models come from OpenSTA's ``write_timing_model``, run on the

@@ -84,8 +84,9 @@ Ports
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` is
 registered at its pin, and ``s_axil_awvalid`` and ``s_axil_wvalid`` also feed
 the write ready flip-flop through one gate. Every output comes straight from a
-flip-flop, so no input reaches an output through logic. All ports are timed to
-the rising edge of their clock.
+flip-flop, except ``scan_out``, which is the last flip-flop of its chain gated
+by the static ``scan_mode``. No other input reaches an output through logic.
+All ports are timed to the rising edge of their clock.
 
 .. list-table::
    :header-rows: 1
