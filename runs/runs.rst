@@ -290,3 +290,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router)
      - record in r30_release13_interrupted.rst; build folder lost with the host
+   * - r31 (release 1.3 with every output from a flip-flop, make release at 10 threads on a clean clone, on a slower host; unfinished at landing)
+     - 5623224
+     - revision 1 routed and closed; reroute, finish, ECO rounds, revision 3 and sign-offs not reached when recorded
+     - +8.3 at 868.05 ps (closure's extraction)
+     - +7.0 at FF (closure's extraction)
+     -
+     - 0
+     - 0 (router)
+     - record in r31_release13_partial.rst, with the traced cause of the clock report's spread on its tree database

@@ -298,9 +298,20 @@ Closed, at the commits after 42b4f6d:
 No ECO or metal-change script became unused with the repairs: the closure,
 the ECO rounds and revision 3's metal change all run on the new layout.
 
-Open (`signoff/pending` lists each):
+Open (`signoff/pending` lists the clock report):
 
-- No release 1.3 layout is signed off. In r28 the record check failed on
+- No layout of the present RTL is finished or signed off. Release run r31
+  (`make release NUM_THREADS=10` of 5623224, `runs/r31_release13_partial.rst`)
+  had routed revision 1 with no violation and closed it at 868.05 ps on
+  its own extraction (+8.3 ps setup at SS, +7.0 ps hold at FF) when this
+  README was written; its reroute, finish, the ECO rounds, revision 3 and
+  all three sign-offs were still to come. The run's build folder is kept
+  outside the checkout; a fresh clone at the same path with `make
+  commit-times` resumes it from the first unfinished stage, since no
+  commit after 5623224 changes a stage's inputs. Until it ends, the
+  register port repairs (D1 to D5) are closed in the RTL and its tests
+  only.
+- In r28 the record check failed on
   all three revisions, since `runs/signoff.csv` still held release 1.2's
   figures (cell energy 38.2 against 39.1 pJ, wire length and setup slack).
   The record now holds r28's figures. Revision 1's record check passed
@@ -330,8 +341,15 @@ Open (`signoff/pending` lists each):
   30 ps, between `u_fft.bin_index[0][6]` (the first register of a scan
   chain, on the FFT's gated branch) and the mean. Sign-off's own port-skew
   check passes (34.6 ps at most 45.2 ps in functional mode, at SS). The
-  spread comes from registers below two gates beside ungated ones; why the
-  tree stage's balance falls short on the routed layout was not traced.
+  cause was traced on r31's tree database, where the report reads 70.0 ps
+  and 36.9 ps (`runs/r31_release13_partial.rst`, "Clock tree spread"):
+  fourteen ungated registers of `u_input` on two leaves that a repair
+  repeater left on the stem arrive 37 ps early, leaves that also drive an
+  SRAM clock pin arrive 8 to 15 ps late, and the branch balance moves in
+  steps of about 25 ps. The two gates are balanced. A buffer ahead of the
+  two early leaves and a buffer of its own for each SRAM clock pin took
+  the spread to 38.6 ps in memory on that database; neither is in the
+  tree stage, since the release run was using it.
 - The register arrivals sit about 60 ps later than in release 1.2, since a
   gated register passes two gates.
 
