@@ -5,8 +5,8 @@ Run r31: release run of release 1.3 with every output from a flip-flop, unfinish
 build folder, from 03:53. It is the first full build of the register file
 whose write readies come from one flip-flop that both write valids gate at
 the pins (design review D5). The host is slower than the build host of r28
-to r30: synthesis took 1.7 times as long and the multi-threaded stages 2 to
-2.6 times, so the run had not reached the sign-offs when this record was
+to r30: synthesis took 1.7 times as long and the multi-threaded stages 1.8
+to 2.6 times, so the sign-offs had only begun when this record was
 written. The figures below were read off the build folder's logs.
 
 Stages
@@ -41,8 +41,18 @@ Stages
      - 0 violations, 0 antenna violations; worst slack -34.25 ps setup
        and +3.08 ps hold at 868.05 ps (route stage's estimate)
 
-The closure started at 07:03. Its repair at 868.05 ps, on its own
-extraction of the routed layout, read::
+   * - closure
+     - 3,520 s, reroute 2,951 s (clean at the first attempt), timing 216 s
+     - 1,534 s, 1,671 s and 139 s
+     - setup +17.9 ps at 904.22 ps and +5.2 ps at 868.05 ps, FF hold
+       +6.0 ps; the delay-cell step placed 8 delay cells
+   * - finish
+     - 45 s
+     - 26 s
+     - spare check passed
+
+The closure's repair at 868.05 ps, on its own extraction of the routed
+layout, read::
 
    Timing of 5_route.odb, at 904.22 ps
      slow: setup WNS -20.2 ps, TNS -20.2 ps, hold WNS -14.3 ps
@@ -52,6 +62,21 @@ extraction of the routed layout, read::
      slow: setup WNS 8.3 ps, TNS 0.0 ps, hold WNS 26.1 ps
      fast: setup WNS 146.5 ps, TNS 0.0 ps, hold WNS 7.0 ps
      failing endpoints: 0 setup, 0 hold
+
+and its timing on the rerouted layout, again on its own extraction::
+
+   Timing of 5_2_closure.odb, at 904.22 ps
+     slow: setup WNS 17.9 ps, TNS 0.0 ps, hold WNS 26.4 ps
+     fast: setup WNS 157.2 ps, TNS 0.0 ps, hold WNS 6.0 ps
+   Timing of 5_2_closure.odb at the reserve period, at 868.05 ps
+     slow: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 26.4 ps
+     fast: setup WNS 144.5 ps, TNS 0.0 ps, hold WNS 6.0 ps
+     failing endpoints: 0 setup, 0 hold
+
+``r31_placement.png`` is the placement by unit of revision 1's final
+database, drawn by ``scripts/layout_shapes.py`` and
+``scripts/layout_picture.py`` as ``make pictures`` does, into a folder of
+its own while the sign-off ran.
 
 Outputs behind logic
 --------------------
@@ -101,3 +126,18 @@ of the two early leaves takes the spread to 46.7 ps and the port skew to
 leaf, takes the spread to 38.6 ps. Neither was tried on a routed layout, and
 setup and hold after either were not read. A finer branch balance by
 smaller root buffers reached 31.4 ps but broke the 60 ps clock slew limit.
+
+Sign-off
+--------
+
+Revision 1's sign-off at the release bars (``signoff run signoff/nsss.toml
+--release``) began at 08:41. By 09:30 it had passed lock, placement, size,
+structure, design, grid, equiv, crossings, lvs, electrical, parasitics,
+slack, corners, bench, exceptions, constrained, clocks, sdc, macros,
+routing and coverage, and no item had failed. Power, ir, drc, rtl, mutants,
+gatesim, levels, goals, faults and record had not ended. Its worst slacks
+on sign-off's extraction in functional mode were +18.6 ps of setup at SS
+and +6.0 ps of hold at FF (+26.4 ps at SS, +15.2 ps at TT). ECO round 1
+was running beside it. The stop of the session ends both, so revision 1 is
+not signed off, and revisions 2 and 3, their own checks, revision 3's
+record and the digests were not reached.

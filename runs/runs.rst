@@ -292,9 +292,9 @@ clock tree use ideal clocks, so they are estimates.
      - record in r30_release13_interrupted.rst; build folder lost with the host
    * - r31 (release 1.3 with every output from a flip-flop, make release at 10 threads on a clean clone, on a slower host; unfinished at landing)
      - 5623224
-     - revision 1 routed and closed; reroute, finish, ECO rounds, revision 3 and sign-offs not reached when recorded
-     - +8.3 at 868.05 ps (closure's extraction)
-     - +7.0 at FF (closure's extraction)
+     - GDS of revision 1; its sign-off had passed 21 items and failed none when recorded; ECO rounds, revision 3 and the other sign-offs not reached
+     - revision 1 +18.6 / 0 (sign-off, not finished)
+     - +6.0 at FF (revision 1, sign-off)
      -
      - 0
      - 0 (router)

@@ -300,15 +300,20 @@ the ECO rounds and revision 3's metal change all run on the new layout.
 
 Open (`signoff/pending` lists the clock report):
 
-- No layout of the present RTL is finished or signed off. Release run r31
-  (`make release NUM_THREADS=10` of 5623224, `runs/r31_release13_partial.rst`)
-  had routed revision 1 with no violation and closed it at 868.05 ps on
-  its own extraction (+8.3 ps setup at SS, +7.0 ps hold at FF) when this
-  README was written; its reroute, finish, the ECO rounds, revision 3 and
-  all three sign-offs were still to come. The run's build folder is kept
+- No layout of the present RTL is signed off. Release run r31 (`make
+  release NUM_THREADS=10` of 5623224, `runs/r31_release13_partial.rst`,
+  placement in `runs/r31_placement.png`) finished revision 1 with no
+  router violation, +17.9 ps of setup at 904.22 ps, +5.2 ps at 868.05 ps
+  and +6.0 ps of hold at FF on the closure's own extraction. Revision 1's
+  sign-off at the release bars had passed 21 items with none failed (setup
+  +18.6 ps at SS, hold +6.0 ps at FF on sign-off's extraction) and had ten
+  still running, among them power, drc, mutants, goals and record, when
+  this README was written. ECO round 1 was running; the later rounds,
+  revision 3 and the sign-offs of revisions 2 and 3 were still to come. The run's build folder is kept
   outside the checkout; a fresh clone at the same path with `make
   commit-times` resumes it from the first unfinished stage, since no
-  commit after 5623224 changes a stage's inputs. Until it ends, the
+  commit after 5623224 changes a stage's inputs. The sign-offs run again
+  in full. Until it ends, the
   register port repairs (D1 to D5) are closed in the RTL and its tests
   only.
 - In r28 the record check failed on
