@@ -104,7 +104,7 @@ damage "$dir" nsss_FF.lib awk '
     print "        fall_transition(scalar) { values(\"10\") ; }"
     print "      }"
   }'
-run_check "$sta" models "$dir" "$work/through.log"
+run_check "$openroad" abstract "$dir" "$work/through.log"
 expect through "$work/through.log" lib/FF/through
 
 # Shift models: SS without the arcs of scan_in, FF with scan_out[7] on the
