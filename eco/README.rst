@@ -178,28 +178,14 @@ count that the 4% is held to.
 Status
 ------
 
-Run r12 (commit f9ef1a3) made revision 1 with useful skew in its closure
-stage, and that revision already met 868.05 ps on sign-off's parasitics
-(+0.3 ps at SS by the round's own timing). Rounds 1 and 2 therefore changed
-no instance: 0 of 89,822 standard cells, SLVT 14.86%, setup +0.3 ps at SS
-and hold +5.0 ps at FF before and after each round (``runs/eco/``,
-``runs/r12_eco.rst``). Revision 2 is revision 1's layout signed off at the
-higher clock. Run r13 (commit e58e4a6) repeated r12 exactly, with the same
-round records, and gave ``SIGNOFF PASS nsss-eco`` with every own check of
-revision 2 passing, the frozen-layout check of each round included
-(``runs/r13_release.rst``). Run r15 (commit f6805a2) repeated r13 in the
-same way, and revision 2 also passed its release run there
-(``runs/r15_release.rst``). On the second host of run r16, whose layout
-parts from r15's at detailed placement, revision 1 missed 868.05 ps by
-3.7 ps on 4 endpoints, round 1 changed 4 instances (three NAND2 or NOR2
-from LVT to SLVT and one HB4xp67 to an SLVT BUFx4) and round 2 none, and
-revision 2 signed off with +3.85 ps of setup and +4.37 ps of hold
-(``runs/r16_second_host.rst``).
+Revision 2 was signed off in releases 1.0, 1.1 and 1.2 (runs r15, r19 and
+r25). In r25 both rounds changed no instance, since revision 1 already kept
+the 5 ps reserve at 868.05 ps. ``runs/eco/`` holds the round records of
+r12, which ``make eco-records`` accepts.
 
-The rounds of run r10 ran on the earlier revision 1 of that run
-(``runs/r10_eco.rst``): 47 instances in two rounds, and one FFT path left
-2.96 ps short. Round 1's record there held six stray lines because the round
-script was replaced while OpenROAD ran it; OpenROAD reads a script as it
-runs, so the round's last commands came from the new file. The records of
-r12 were made by rounds from one unchanged commit and ``make eco-records``
-accepts them.
+On release 1.3 revision 2 is not signed off. In run r28, on an earlier
+register file, the rounds changed 8 instances (6 resized, 2 added), and
+its sign-off missed the hold reserve (+0.65 ps at FF) because the
+delay-cell step stopped on STA-2204 (mended in 072d053). In run r32, on
+the present RTL, round 1 resized one cell and added three delay cells, and
+the run was stopped before round 2 (``runs/r32_release13_partial.rst``).

@@ -299,3 +299,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router)
      - record in r31_release13_partial.rst, with the traced cause of the clock report's spread on its tree database
+   * - r32 (release 1.3, a repeat of r31: make release at 10 threads on a clean clone and an empty build folder, on a host of r31's kind; unfinished at landing)
+     - 5d61352
+     - SIGNOFF PASS of revision 1 at the release bars (own checks not ended), its hand-off views, ECO rounds 1 and 2; revision 3 not finished, revisions 2 and 3 not signed off
+     - revision 1 +18.6 / 0 (sign-off)
+     - +6.0 at FF (revision 1, sign-off)
+     - +5.2, 0 (closure's extraction)
+     - 0
+     - 0 (router)
+     - 88,533 after synthesis, 90,617 placed; record in r32_release13_partial.rst

@@ -192,41 +192,16 @@ M5 with V1 to V4.
 Status
 ------
 
-In release run r28 (``runs/r28_release13.rst``) of release 1.3 the
-route was clean at its second attempt, and with the names above (commit
-65cc697) the comparison and the frozen check passed. Its sign-off failed
-on the record, which held release 1.2's figures, and on one
-corner-spacing violation on M4 between ``_080737_``, a net of the change,
-and ``_079698_``, which the scratch DEF held as FIXED wiring: the
-router's own check missed it, and the check against the base layout above
-was added for it. Revision 3 of release 1.3 is therefore not signed
-off. Its record is ``runs/r28_r3_record.txt``.
+Revision 3 was signed off in release 1.2 (run r25, commit 77a5e84,
+``runs/r25_r3_record.txt``) and in release 1.1 (run r19, commit d9b70b7,
+``runs/r19_r3_record.txt``), each time with every own check passing.
 
-In release 1.2, run r23 built revision 3 on the gated base, and its
-sign-off passed every check but the frozen one, which failed on release
-1.1's exceptions. With that base's names (commit ab18aed) the frozen check
-and the comparison pass on r23's layouts. In release run r24 of that
-commit the route was clean at its first attempt and the layout was r23's
-byte for byte. Its sign-off there was killed for memory, and repeated on
-the same build it passed at the release bars (``runs/r24_release.rst``).
-Release 1.2 was made in run r25 (commit 77a5e84), where ``make release``
-gave ``SIGNOFF PASS nsss-r3`` (30 passed) with the same layout, the route
-clean at its first attempt, the comparison and the frozen check passing,
-and every own check of revision 3 passing. Its record is
-``runs/r25_r3_record.txt`` (``runs/r25_release.rst``).
-
-Revision 3 was signed off in release 1.1 (run r19, ``runs/r19_release.rst``):
-``signoff run signoff/nsss_r3.toml --release`` gave ``SIGNOFF PASS
-nsss-r3`` (30 passed), with setup +6.8 ps and hold +6.2 ps at 868.05 ps,
-0 routing violations, 71 nets rerouted and every excepted name matching a
-change. The patch took the same 36 spare gates and spare flip-flop as in
-the earlier builds, and the route was clean at its second attempt with
-12,648 nets held as FIXED wiring. Its own checks passed, and ``make
-handoff-rev3`` built its views, which passed their 38 read-back checks.
-The record of the change is ``runs/r19_r3_record.txt``.
-
-In run r17, the first build of release 1.1 (``runs/r17_release11_trial.rst``),
-the route held every other net as special wiring. Its sign-off failed on 26
-corner-spacing violations between new and held wires, and on revision 2's
--2.5 ps at 868.05 ps, which the change inherited. The development build r18
-(``runs/r18_release11_fixes.rst``) showed both mended before the release.
+On release 1.3 it is not signed off. Its only build, in run r28 on an
+earlier register file, routed clean at the second attempt and passed the
+comparison and the frozen check with the names above (commit 65cc697).
+Its sign-off failed on the record and on one corner-spacing violation on
+M4 between ``_080737_``, a net of the change, and ``_079698_``, which the
+scratch DEF held as FIXED wiring. The router's own check missed it, and
+the check against the base layout above was added for it. The record is
+``runs/r28_r3_record.txt``. Revision 3 of the present RTL has not been
+built, since run r32 was stopped before it (``runs/r32_release13_partial.rst``).
