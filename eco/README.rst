@@ -187,5 +187,6 @@ On release 1.3 revision 2 is not signed off. In run r28, on an earlier
 register file, the rounds changed 8 instances (6 resized, 2 added), and
 its sign-off missed the hold reserve (+0.65 ps at FF) because the
 delay-cell step stopped on STA-2204 (mended in 072d053). In run r32, on
-the present RTL, round 1 resized one cell and added three delay cells, and
-the run was stopped before round 2 (``runs/r32_release13_partial.rst``).
+the present RTL, round 1 resized one cell and added three delay cells,
+round 2 changed none, and revision 2's sign-off had not begun when the run
+was stopped (``runs/r32_release13_partial.rst``).

@@ -1,5 +1,5 @@
-Run r32: release run of release 1.3, revision 1 signed off, unfinished at landing
-=================================================================================
+Run r32: release run of release 1.3, revision 1 passes sign-off, unfinished at landing
+======================================================================================
 
 ``make release NUM_THREADS=10`` of 5d61352 on a clean clone and an empty
 build folder, from 15:24. Its stage inputs are those of 5623224, the commit

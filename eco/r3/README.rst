@@ -203,5 +203,6 @@ Its sign-off failed on the record and on one corner-spacing violation on
 M4 between ``_080737_``, a net of the change, and ``_079698_``, which the
 scratch DEF held as FIXED wiring. The router's own check missed it, and
 the check against the base layout above was added for it. The record is
-``runs/r28_r3_record.txt``. Revision 3 of the present RTL has not been
-built, since run r32 was stopped before it (``runs/r32_release13_partial.rst``).
+``runs/r28_r3_record.txt``. Revision 3 of the present RTL has not
+finished: in run r32 its synthesis, patch and first route attempt were
+running when the run was stopped (``runs/r32_release13_partial.rst``).

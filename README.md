@@ -123,14 +123,16 @@ hierarchy to check.
 
 `signoff/pending` lists the own clock report.
 
-- Release 1.3's revisions 2 and 3. Revision 1 of r32 is signed off, and
-  revision 2 of r32 is built, but its sign-off waits for revision 3, which
-  did not finish. A whole `make
-  release` took about 4 h 35 min on the build host (r28), and on the
-  hosts of r31 and r32 the stages to revision 1's GDS alone took 4 h
-  17 min (r32). A build folder kept from an earlier clone at the same
-  path resumes from its first unfinished stage (see "Using the
-  repository"). r32's folder has revisions 1 and 2.
+- Release 1.3's sign-off as a whole. Revision 1 of r32 passed sign-off,
+  but its other own checks did not end, so it is not signed off by the
+  project's rule. Revision 2 of r32 was built by both ECO rounds and not
+  signed off. Revision 3's synthesis, patch and first route attempt were
+  running when r32 was stopped. A whole `make release` took about 4 h
+  35 min on the build host (r28); on the hosts of r31 and r32 the stages to
+  revision 1's GDS alone took 4 h 17 min (r32), and each sign-off about
+  80 minutes. r32's build folder was lost with its host. A build folder
+  kept from an earlier clone at the same path resumes from its first
+  unfinished stage (see "Using the repository").
 - Release run r28 missed three items that only a full build of this RTL
   can settle. The record check failed on all three revisions, because the
   record then held release 1.2's figures; it now holds r28's. Revision 2
