@@ -131,8 +131,8 @@ hierarchy to check.
   35 min on the build host (r28); on the hosts of r31 and r32 the stages to
   revision 1's GDS alone took 4 h 17 min (r32), and each sign-off about
   80 minutes. r32's build folder was lost with its host. A build folder
-  kept from an earlier clone at the same path resumes from its first
-  unfinished stage (see "Using the repository").
+  kept from an earlier clone at the same path keeps its finished stages
+  (see "Using the repository").
 - Release run r28 missed three items that only a full build of this RTL
   can settle. The record check failed on all three revisions, because the
   record then held release 1.2's figures; it now holds r28's. Revision 2
@@ -273,11 +273,15 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make tables`, `vectors`, `model-check` | regenerate the ROM package and the vectors, check the model |
 
 A release is one `make release NUM_THREADS=10` from a clean clone on an
-empty build folder, then `make handoff` on the same folder. A
-build folder kept from an earlier clone at the same path is resumed from a
-fresh clone after `make commit-times`, which dates every tracked file at
-its last commit, so that only the stages whose inputs a later commit
-changed run again.
+empty build folder, then `make handoff` on the same folder. A build folder
+kept from an earlier clone at the same path is used from a fresh clone
+after `make commit-times`, which dates every tracked file at its last
+commit, so that only the stages whose inputs a later commit changed run
+again. The ECO rounds and the three sign-offs are not file targets: `make
+release` runs them again on a kept folder, and revision 3 after them, since
+its base is then newer. To go on from a kept folder without them, run the
+targets of the unfinished branches (`signoff-revision1`,
+`signoff-revision2`, `signoff-revision3`, `r3-record`, `digests`).
 
 `.ci/run` installs what it needs and calls `make ci`. Runs and their records
 are in `runs/`, the ECO's notes and round records in `eco/` and
