@@ -189,4 +189,6 @@ its sign-off missed the hold reserve (+0.65 ps at FF) because the
 delay-cell step stopped on STA-2204 (mended in 072d053). In run r32, on
 the present RTL, round 1 resized one cell and added three delay cells,
 round 2 changed none, and revision 2's sign-off had not begun when the run
-was stopped (``runs/r32_release13_partial.rst``).
+was stopped (``runs/r32_release13_partial.rst``). Run r33 built revision
+1 again, figure for figure, and did not reach the rounds
+(``runs/r33_release13_partial.rst``).

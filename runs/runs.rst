@@ -308,3 +308,12 @@ clock tree use ideal clocks, so they are estimates.
      - 0
      - 0 (router)
      - 88,533 after synthesis, 90,617 placed; record in r32_release13_partial.rst
+   * - r33 (release 1.3, a repeat of r31 and r32: make release at 10 threads on a clean clone and an empty build folder; revision 1's sign-off at 9 jobs; unfinished at landing)
+     - 0c4eb63
+     - SIGNOFF PASS of revision 1 at the release bars and its own checks, of which the clock report fails on one figure (listed pending); its hand-off views; ECO rounds and revision 3 not run
+     - revision 1 +18.6 / 0 (sign-off)
+     - +6.0 at FF (revision 1, sign-off)
+     - +5.9, 0 (sign-off's parasitics, own figures)
+     - 0
+     - 0 (router), sign-off's drc passed
+     - 88,533 after synthesis, 90,617 placed; record in r33_release13_partial.rst

@@ -206,3 +206,5 @@ the check against the base layout above was added for it. The record is
 ``runs/r28_r3_record.txt``. Revision 3 of the present RTL has not
 finished: in run r32 its synthesis, patch and first route attempt were
 running when the run was stopped (``runs/r32_release13_partial.rst``).
+Run r33 synthesized revision 3's RTL and did not reach the patch
+(``runs/r33_release13_partial.rst``).

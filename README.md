@@ -12,7 +12,7 @@ on an AXI4-Stream with an interrupt. It is one flat level, `nsss`, on ASAP7:
 of it. Revision 3 adds an interrupt on an aborted run by a change in metal
 only on revision 2's layout.
 
-![placement by unit, run r31, which r32 repeats](runs/r31_placement.png)
+![placement by unit, run r31, which r32 and r33 repeat byte for byte](runs/r31_placement.png)
 
 ## Status
 
@@ -33,34 +33,33 @@ so that in the wait only a small ungated branch sees an edge, and it
 carries the register port repairs, with which every output of the block
 comes from a flip-flop. The RTL passes the locked bench, the port test and
 the rest of `make ci`.
-The last layout that finished is revision 1 of run r32 (`make release
-NUM_THREADS=10` of 5d61352, `runs/r32_release13_partial.rst`), which
-repeated every figure of run r31 (5623224, the same stage inputs). It
-routed with no violation and closed at +17.9 ps of setup at 904.22 ps,
-+5.2 ps at 868.05 ps and +6.0 ps of hold at FF on the closure's
-extraction. `make handoff-rev1` read back its views, and the hand-off
-model check found no arc from an input to an output in any of the four
-models. Revision 1's release sign-off gave **`SIGNOFF PASS nsss`** (30
-passed), the record check included. Its clock polarity and four-state
-checks passed, but its other own checks, the clock report among them, had
-not ended when the run was stopped, so revision 1 is not yet signed off by
-the project's rule (sign-off and every own check).
-Both ECO rounds ran (4 instances changed in round 1, none in round 2), and
-revision 2's own figures keep the 5 ps reserve (+8.1 ps of setup and
-+6.8 ps of hold at 868.05 ps). Revision 3 did not finish, and revisions 2
-and 3 were not signed off. No check has failed on this RTL's layouts so
-far.
+The last layout that finished is revision 1 of run r33 (`make release
+NUM_THREADS=10` of 0c4eb63, `runs/r33_release13_partial.rst`), which
+repeated every figure of runs r31 (5623224) and r32 (5d61352), whose
+stage inputs are the same. It routed with no violation and closed at
++17.9 ps of setup at 904.22 ps, +5.2 ps at 868.05 ps and +6.0 ps of hold
+at FF on the closure's extraction. Its release sign-off gave **`SIGNOFF
+PASS nsss`** (30 passed, the record check included), and every own check
+passed but the clock report, which fails on one figure: in shift mode at
+SS the mean arrivals of the two clocks lie 30.3 ps apart against the
+plan's 30 ps (the pending list names it). `make handoff-rev1` read back
+its views, and no model has an arc from an input to an output. Revisions
+2 and 3 of this RTL are not signed off: r32 built revision 2 (4 instances
+changed in ECO round 1, none in round 2, +8.1 ps of setup and +6.8 ps of
+hold at 868.05 ps by its own figures) on a host that was then lost, and
+revision 3 has not finished in any run. No check but the clock report has
+failed on this RTL's layouts.
 
 | release | commit | run | what it added |
 |---|---|---|---|
 | 1.0 | f6805a2 | r15 | revisions 1 and 2 |
 | 1.1 | d9b70b7 | r19 | 910 spare cells, a 5 ps reserve at 868.05 ps, revision 3 by metal only |
 | 1.2 | 77a5e84 | r25 | clock gating of every datapath unit for the wait between occurrences |
-| 1.3 | not signed off; revision 1 of 5d61352 passed sign-off | r28, r31, r32 | gates above the unit gates, hold gates, the register port repairs |
+| 1.3 | not signed off; revision 1 of 0c4eb63 passed sign-off | r28, r31, r32, r33 | gates above the unit gates, hold gates, the register port repairs |
 
 ## Targets and results
 
-Release 1.3's figures are from two runs. Revision 1 of r32 (5d61352) is the
+Release 1.3's figures are from two runs. Revision 1 of r33 (0c4eb63) is the
 present RTL. r28 (c8705ed) has an earlier register file, which still held
 a write channel that transferred alone (design review D4), and it is the
 only build of release 1.3 in which all three revisions went through
@@ -68,14 +67,15 @@ sign-off, each with misses. Every
 figure that touches an SRAM rests on its typical-only view, so it is an
 estimate.
 
-| target | specification | revision 1, r32 | revision 1, r28 | revision 2, r28 | revision 3, r28 |
+| target | specification | revision 1, r33 | revision 1, r28 | revision 2, r28 | revision 3, r28 |
 |---|---|---|---|---|---|
 | setup at SS, OCV, extracted | no violation | +18.6 ps | +11.2 ps | +8.6 ps (reserve 5 ps) | +8.6 ps |
 | hold at SS, TT and FF, both modes | no violation | +6.0 ps (FF) | +0.4 ps (FF) | +0.65 ps (FF), **under the 5 ps reserve** | +0.74 ps (FF) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over | no pin over |
-| clock slew, every tree pin including the gates | 60 ps at every corner (plan) | sign-off's clocks check passed; own report not ended | 58.1 ps at SS | 58.1 ps at SS | 58.1 ps at SS |
-| register arrival spread, `core_clk` / `axi_clk` | release 1.1's, 62 / 70 ps at SS, 37 / 44 ps at FF | own report not ended | **87.6 / 71.0 ps SS, 46.1 / 46.0 ps FF** | **87.6 / 71.0 ps SS** | **87.6 / 71.0 ps SS** |
-| port-register skew | 30 ps | own report not ended | **37.3 ps** `core_clk`, 12.1 ps `axi_clk` | **37.2 ps** | **37.2 ps** |
+| clock slew, every tree pin including the gates | 60 ps at every corner (plan) | 54.7 ps at SS | 58.1 ps at SS | 58.1 ps at SS | 58.1 ps at SS |
+| register arrival spread, `core_clk` / `axi_clk` | release 1.1's, 62 / 70 ps at SS, 37 / 44 ps at FF | 58.9 / 58.9 ps SS, 35.6 / 37.2 ps FF | **87.6 / 71.0 ps SS, 46.1 / 46.0 ps FF** | **87.6 / 71.0 ps SS** | **87.6 / 71.0 ps SS** |
+| skew between the clocks | 30 ps (plan) | 19.6 ps SS (func); **30.3 ps SS (shift, ungated registers only)** | 11.3 ps (mode and corner not recorded) | not recorded | not recorded |
+| port-register skew | 30 ps | 26.5 ps `core_clk`, 13.2 ps `axi_clk` (func); 29.7 ps (shift) | **37.3 ps** `core_clk`, 12.1 ps `axi_clk` | **37.2 ps** | **37.2 ps** |
 | throughput per occurrence | 23,520 cycles | 22,923 cycles (sign-off's bench) | 22,923 cycles | 22,923 cycles | 22,923 cycles |
 | size | about 50,000 cells, until trial synthesis | 88,533 cells after synthesis, 90,617 placed | 88,575 after synthesis, 90,677 placed | 90,679 placed | the placed cells of revision 2 |
 | outline | frozen die at most 35,852 um2 | 35,851.4 um2 die | 35,851.4 um2 die, 56.8% | same | same |
@@ -83,11 +83,11 @@ estimate.
 | static IR drop | under 3% per rail | 2.01% VDD, 1.51% VSS | 2.02% VDD, 1.52% VSS | 2.08% VDD, 1.57% VSS | 2.08% VDD, 1.57% VSS |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | LVS pass; **routing: 1 corner-spacing violation on M4** |
 | standard-cell energy per core cycle | release 1.3: not above release 1.2's | 38.299 pJ | 38.199 pJ | 38.184 pJ | 38.185 pJ |
-| standard-cell power, active / wait / idle after DONE / idle after reset | release 1.3: wait and idle at most 0.05 of active | own check not ended | 42.73 / 1.37 / 1.36 / 1.36 mW (0.032) | 44.50 / 1.42 / 1.40 / 1.40 mW (0.032) | 44.50 / 1.42 / 1.40 / 1.40 mW (0.032) |
+| standard-cell power, active / wait / idle after DONE / idle after reset | release 1.3: wait and idle at most 0.05 of active | 42.83 / 1.35 / 1.34 / 1.34 mW (0.032) | 42.73 / 1.37 / 1.36 / 1.36 mW (0.032) | 44.50 / 1.42 / 1.40 / 1.40 mW (0.032) | 44.50 / 1.42 / 1.40 / 1.40 mW (0.032) |
 | mutants, all and control | bars 85% and 70% | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 27 of 30, 15 of 20 | 26 of 30, 15 of 20 |
-| changes | ECO: at most 4% of revision 1's cells, 3 rounds | revision 2 of r32: 4 in 2 rounds (own figures +8.1 ps setup, +6.8 ps hold at 868.05 ps) | | 8 in 2 rounds | 37 spare gates, 1 spare flip-flop, 76 nets, metal only |
+| changes | ECO: at most 4% of revision 1's cells, 3 rounds | revision 2 of r32 (not signed off): 4 in 2 rounds (own figures +8.1 ps setup, +6.8 ps hold at 868.05 ps) | | 8 in 2 rounds | 37 spare gates, 1 spare flip-flop, 76 nets, metal only |
 | hand-off models, arcs from an input to an output | none (AXI4, no combinational path) | 0 in all four models | not checked | not checked | not checked |
-| sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS** (own checks not ended) | FAIL: record only | FAIL: goals (hold reserve), record | FAIL: routing, record |
+| sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**; own checks pass but the clock report (pending) | FAIL: record only | FAIL: goals (hold reserve), record | FAIL: routing, record |
 
 Release 1.2's figures are from run r25 at 77a5e84 (`runs/r25_release.rst`),
 sign-off's at the release bars and the own checks'. Every figure that
@@ -123,16 +123,19 @@ hierarchy to check.
 
 `signoff/pending` lists the own clock report.
 
-- Release 1.3's sign-off as a whole. Revision 1 of r32 passed sign-off,
-  but its other own checks did not end, so it is not signed off by the
-  project's rule. Revision 2 of r32 was built by both ECO rounds and not
-  signed off. Revision 3's synthesis, patch and first route attempt were
-  running when r32 was stopped. A whole `make release` took about 4 h
-  35 min on the build host (r28); on the hosts of r31 and r32 the stages to
-  revision 1's GDS alone took 4 h 17 min (r32), and each sign-off about
-  80 minutes. r32's build folder was lost with its host. A build folder
-  kept from an earlier clone at the same path keeps its finished stages
-  (see "Using the repository").
+- Release 1.3's sign-off as a whole. Revision 1 of r33 passes sign-off
+  and every own check but the clock report's one figure. The ECO rounds,
+  revision 3 by metal, the sign-offs and own checks of revisions 2 and 3,
+  revision 3's record, the stage digests and the hand-off of revisions 2
+  and 3 have not run on r33's layout. A whole `make release` took about
+  4 h 35 min on the build host (r28); on the hosts of r31 to r33 the
+  stages to revision 1's GDS alone take 4 h 17 to 4 h 23 min, each ECO
+  round about an hour, and each sign-off 52 minutes at 9 jobs (r33) or
+  80 at 5 (r32), so a release from an empty folder takes longer than a
+  working session there. r33's build folder, with revision 1 and revision
+  3's synthesis, was left on its host. A build folder kept from an earlier
+  clone at the same path keeps its finished stages (see "Using the
+  repository").
 - Release run r28 missed three items that only a full build of this RTL
   can settle. The record check failed on all three revisions, because the
   record then held release 1.2's figures; it now holds r28's. Revision 2
@@ -147,18 +150,17 @@ hierarchy to check.
   inputs that revision 2 wires on M5 in r28 (`_080729_`, `_081125_`). A
   build of this RTL may wire others there, and the metal compare of
   `make r3-record` then names them.
-- The own clock report fails on every layout of release 1.3 (r28: 87.6 ps
-  of `core_clk` register arrival spread at SS against release 1.1's
-  62 ps, and 37.3 ps of port-register skew against 30 ps). The cause was
-  traced on r31's tree database, which r32 repeats
-  (`runs/r31_release13_partial.rst`, "Clock tree spread"). Fourteen
-  ungated registers of `u_input` on two leaves that a repair repeater
-  left on the stem arrive 37 ps early, leaves that also drive an SRAM
-  clock pin arrive 8 to 15 ps late, and the branch balance moves in steps
-  of about 25 ps. A buffer ahead of the two early leaves and a buffer of
-  its own for each SRAM clock pin took the spread to 38.6 ps in memory on
-  that database. Neither is in the tree stage, whose database the release
-  runs were using, and setup and hold after them were not read.
+- The own clock report fails on revision 1 of r33 on one figure: in
+  shift mode at SS the mean register arrivals of `core_clk` and `axi_clk`
+  lie 30.3 ps apart against the plan's 30 ps. In that mode the report
+  reads the kit's clock-gate view, so the figure covers the 203 ungated
+  `core_clk` and 145 ungated `axi_clk` registers only (see Weaknesses).
+  Every other figure is within its limit, among them 58.9 ps of `core_clk`
+  register arrival spread at SS against release 1.1's 62 ps, and 26.5 ps
+  of port-register skew in func mode and 29.7 ps in shift mode against
+  30 ps. r28, on an earlier register file, failed the spread (87.6 ps)
+  and the port-register skew (37.3 ps). r31's record traces the spread of
+  this tree on its tree database, before routing ("Clock tree spread").
 
 ## Weaknesses
 
@@ -198,7 +200,10 @@ Verification:
   term and is caught. The gate test runs with the RTL's assertions off, so
   that the ports judge the RTL as they judge the netlist.
 - Mutants that survive sign-off's draw: 3 or 4 of 30 and 5 of 20 in the
-  control draw (r25, r28). Run through the twelve bench runs with every
+  control draw (r25, r28, r33). The same RTL gave two outcomes: r32, at 5
+  jobs, listed survivors 14, 19, 29 and 30 with one mutant proved
+  equivalent, and r33, at 9 jobs, listed 9, 14, 19 and 29 with none
+  proved equivalent. The cause was not looked for. Run through the twelve bench runs with every
   output port compared at every edge, only mutant 106 changed a port, by
   ending a run 2 core cycles later, a latency that the interface leaves
   free. Mutant 12 inverts the clock of a register-file gate, which the
